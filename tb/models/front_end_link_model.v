@@ -13,6 +13,10 @@
 module front_end_link_model #(
     parameter longint BIT_PS = 4000,
     parameter longint LANE_SKEW_PS = 500,
+    // The image's link_clock falling edge may sit this far from the middle of
+    // its period. The bits it takes start this much later and end this much
+    // earlier, so both corners of the falling capture are met in one run.
+    parameter longint LINK_CLOCK_DUTY_PS = 0,
     parameter integer LANE1_SKEW_BITS = 2,
     parameter integer LANE2_SKEW_BITS = 5,
     parameter integer LANE3_SKEW_BITS = 3,
@@ -49,6 +53,12 @@ module front_end_link_model #(
     reg     stopped = 1'b0;
     longint time_shift = 0;
     longint skip_symbols = 0;
+
+    // The producer and the serializer wait on this count of the changes they
+    // look for. Verilator keeps a list of waiting processes per distinct
+    // condition and visits every list in every pass, so one shared variable
+    // is cheaper than a wait on each condition.
+    integer progress = 0;
 
     // trigger and ping state
     integer triggers = 0;
@@ -112,10 +122,12 @@ module front_end_link_model #(
     task automatic stop(input longint duration);
         $display("[%0t] link: clock stopped for %0d ps", $time, duration);
         stopped = 1'b1;
+        progress = progress + 1;
         #(duration);
         time_shift = time_shift + duration;
         skip_symbols = skip_symbols + duration / (10 * BIT_PS);
         stopped = 1'b0;
+        progress = progress + 1;
         $display("[%0t] link: clock restarted", $time);
     endtask
 
@@ -132,6 +144,7 @@ module front_end_link_model #(
         next = lane_symbol[0] + 1;
         content = content - (produced - next);
         produced = next;
+        progress = progress + 1;
         for (int lane = 0; lane < 4; lane++)
             disparity[lane] = ring_disparity[lane][(next - 1) % RING];
         ping_origin = content;
@@ -188,7 +201,8 @@ module front_end_link_model #(
         logic control;
         logic [10:0] encoded;
         forever begin
-            wait (produced < lane_symbol[0] + SYMBOLS_AHEAD);
+            while (produced >= lane_symbol[0] + SYMBOLS_AHEAD)
+                @(progress);
 
             if (skip_symbols > 0) begin
                 // a frame cut by the stop is not resumed, and frames whose
@@ -245,13 +259,18 @@ module front_end_link_model #(
         end
     end
 
-    // The serializer sets the lanes at the early end of each skew window, and
-    // a falling change reaches the pins at the late end.
+    // The serializer sets the lanes at the early end of each skew window. A
+    // rising change reaches the pins there and a falling one at the late
+    // end, through a delayed update that is started only when a lane falls.
     logic [3:0] lanes;
-    wire  [3:0] lanes_late;
+    logic [3:0] pins = 4'h0;
 
-    assign #(2 * LANE_SKEW_PS) lanes_late = lanes;
-    assign data = lanes | lanes_late;
+    assign data = pins;
+
+    task automatic fall_late(input logic [3:0] value);
+        #(2 * LANE_SKEW_PS);
+        pins = value;
+    endtask
 
     // Serializer and forwarded clock. Lane k sends bit n - skew(k) at the
     // boundary of bit n, and the clock rises in the centre of even bits. The
@@ -261,6 +280,7 @@ module front_end_link_model #(
         longint edge_fixed;
         longint period;
         longint target;
+        longint duty_shift;
         longint lane_bit;
         logic [9:0] code;
         logic [3:0] next_data;
@@ -273,30 +293,41 @@ module front_end_link_model #(
             clock_drift::offset_ppb(0, drift_ppb, drift_sweep_bits, drift_start_bits));
         forever begin
             // bit boundary, from the early end of its skew window
-            target = (edge_fixed >> 16) + time_shift - LANE_SKEW_PS;
+            duty_shift = (bit_index % 2 == 1) ? LINK_CLOCK_DUTY_PS : -LINK_CLOCK_DUTY_PS;
+            target = (edge_fixed >> 16) + time_shift - LANE_SKEW_PS + duty_shift;
             if (target > $time) #(target - $time);
             while (stopped) begin
-                wait (!stopped);
-                target = (edge_fixed >> 16) + time_shift - LANE_SKEW_PS;
+                while (stopped)
+                    @(progress);
+                target = (edge_fixed >> 16) + time_shift - LANE_SKEW_PS + duty_shift;
                 if (target > $time) #(target - $time);
             end
             next_data = lanes;
             for (int lane = 0; lane < 4; lane++) begin
                 lane_bit = bit_index - lane_skew(lane);
                 if (lane_bit >= 0) begin
-                    if (lane_bit % 10 == 0)
+                    if (lane_bit % 10 == 0) begin
                         lane_symbol[lane] = lane_bit / 10;
+                        if (lane == 0)
+                            progress = progress + 1;
+                    end
                     code = ring[lane][(lane_bit / 10) % RING];
                     next_data[lane] = code[9 - lane_bit % 10];
                 end
             end
+            pins = pins | next_data;
+            if ((lanes & ~next_data) !== 4'h0)
+                fork
+                    fall_late(next_data);
+                join_none
             lanes = next_data;
 
             // bit centre
             target = ((edge_fixed + period / 2) >> 16) + time_shift;
             if (target > $time) #(target - $time);
             while (stopped) begin
-                wait (!stopped);
+                while (stopped)
+                    @(progress);
                 target = ((edge_fixed + period / 2) >> 16) + time_shift;
                 if (target > $time) #(target - $time);
             end

@@ -48,7 +48,8 @@ module pps_source #(
         longint width;
         longint rise;
         forever begin
-            wait (epoch > 0);
+            while (epoch <= 0)
+                @(epoch);
             my_epoch = epoch;
             train = 1'b0;
             if (period_ps > 0) begin
@@ -64,7 +65,8 @@ module pps_source #(
                     sleep_until(rise, my_epoch);
                 end
             end else begin
-                wait (epoch != my_epoch);
+                while (epoch == my_epoch)
+                    @(epoch);
             end
         end
     end

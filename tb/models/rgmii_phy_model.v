@@ -18,6 +18,8 @@
 module rgmii_phy_model #(
     parameter longint HALF_PS = 4000,
     parameter longint RX_CLOCK_DELAY_PS = 0,
+    // receive clock high time, in percent of the period (RGMII allows 45 to 55)
+    parameter integer RX_HIGH_PERCENT = 50,
     parameter longint RX_SKEW_PS = 700,
     parameter longint CAPTURE_INSERTION_PS = 3000,
     parameter longint TX_CLOCK_DELAY_PS = 0,
@@ -68,6 +70,11 @@ module rgmii_phy_model #(
     integer     out_length = 0;
     reg         out_pending = 1'b0;
     longint     link_up_time = -1;
+
+    // A transmission waits for the link to come up and then for its frame to
+    // end. Both waits watch this count of those changes, so the simulator
+    // keeps one list of waiting processes instead of two.
+    integer     progress = 0;
 
     // what the image has sent
     integer     reports = 0;
@@ -173,11 +180,13 @@ module rgmii_phy_model #(
         for (int index = 0; index < 4; index++)
             out_bytes[length + index] = crc[index * 8 +: 8];
         out_length = length + 4;
-        wait (link_up_time >= 0);
+        while (link_up_time < 0)
+            @(progress);
         if ($time < link_up_time)
             #(link_up_time - $time);
         out_pending = 1'b1;
-        wait (!out_pending);
+        while (out_pending)
+            @(progress);
     endtask
 
     // Sends host frame `frame` without waiting for a reply, so that the next
@@ -237,40 +246,73 @@ module rgmii_phy_model #(
     // link state follows the PHY reset
     initial begin
         forever begin
-            wait (reset_n === 1'b1);
+            while (reset_n !== 1'b1)
+                @(reset_n);
             link_up_time = $time + link_up_ps;
-            wait (reset_n !== 1'b1);
+            progress = progress + 1;
+            while (reset_n === 1'b1)
+                @(reset_n);
             link_up_time = -1;
         end
     end
 
     // receive path into the image
     // The loop sets the pins and the clock at the early end of each skew
-    // window. A falling pin reaches the image at the late end, and the clock
-    // its delay later, through two stages because an inertial delay drops a
-    // pulse shorter than itself.
-    logic [4:0] pins_early;
-    wire  [4:0] pins_late;
+    // window. A rising pin reaches the image there, a falling pin at the
+    // late end, and the clock its delay later. Both late changes are forked
+    // updates, which cost Verilator less than delayed continuous
+    // assignments, and no pulse here is shorter than its delay.
+    logic [4:0] pins_early = 5'd0;
+    logic [4:0] pins_out = 5'd0;
     logic       clock_early;
-    wire        clock_halfway;
+    logic       clock_out = 1'b0;
 
     localparam longint CLOCK_LATE_PS = RX_SKEW_PS + RX_CLOCK_DELAY_PS + CAPTURE_INSERTION_PS;
 
-    assign #(2 * RX_SKEW_PS) pins_late = pins_early;
-    assign {rx_control, rx_data} = pins_early | pins_late;
-    assign #(CLOCK_LATE_PS / 2) clock_halfway = clock_early;
-    assign #(CLOCK_LATE_PS - CLOCK_LATE_PS / 2) rx_clock = clock_halfway;
+    assign {rx_control, rx_data} = pins_out;
+    assign rx_clock = clock_out;
 
+    localparam longint SHORT_HALF_PS =
+        2 * HALF_PS * (RX_HIGH_PERCENT < 50 ? RX_HIGH_PERCENT : 100 - RX_HIGH_PERCENT) / 100;
+
+    // A falling pin must reach the image before the next nibble starts.
     initial
-        if (CLOCK_LATE_PS / 2 >= HALF_PS - HALF_PS / 100)
-            $fatal(1, "phy: receive clock delay of %0d ps is too long for the model", CLOCK_LATE_PS);
+        if (2 * RX_SKEW_PS >= SHORT_HALF_PS - SHORT_HALF_PS / 100)
+            $fatal(1, "phy: receive skew of %0d ps is too wide for the model", RX_SKEW_PS);
+
+    task automatic pins_late(input logic [4:0] pins);
+        #(2 * RX_SKEW_PS);
+        pins_out = pins;
+    endtask
+
+    task automatic clock_late(input logic level);
+        #(CLOCK_LATE_PS);
+        clock_out = level;
+    endtask
+
+    task automatic set_pins(input logic [4:0] pins);
+        pins_out = pins_out | pins;
+        if ((pins_early & ~pins) !== 5'd0)
+            fork
+                pins_late(pins);
+            join_none
+        pins_early = pins;
+    endtask
+
+    task automatic set_clock(input logic level);
+        if (clock_early !== level)
+            fork
+                clock_late(level);
+            join_none
+        clock_early = level;
+    endtask
 
     // nominal time `at`, skew window start
     task automatic drive_nibble(input longint at, input logic [4:0] pins, input logic level);
         if (at - RX_SKEW_PS > $time)
             #(at - RX_SKEW_PS - $time);
-        pins_early = pins;
-        clock_early = level;
+        set_pins(pins);
+        set_clock(level);
     endtask
 
     initial begin : receive_path
@@ -283,7 +325,6 @@ module rgmii_phy_model #(
         logic valid;
 
         clock_early = 1'b0;
-        pins_early = 5'd0;
         cycle = 0;
         idle = 0;
         position = -1;
@@ -294,11 +335,12 @@ module rgmii_phy_model #(
             if (reset_n !== 1'b1) begin
                 // A PHY in reset stops its clock, and the pins settle a
                 // period after its last edge.
-                clock_early = 1'b0;
+                set_clock(1'b0);
                 #(2 * HALF_PS);
-                pins_early = 5'd0;
+                set_pins(5'd0);
                 position = -1;
-                wait (reset_n === 1'b1);
+                while (reset_n !== 1'b1)
+                    @(reset_n);
                 edge_fixed = $time * 65536;
             end
 
@@ -311,6 +353,7 @@ module rgmii_phy_model #(
                 if (position == out_length) begin
                     position = -1;
                     out_pending = 1'b0;
+                    progress = progress + 1;
                     idle = 0;
                 end
             end else begin
@@ -318,9 +361,8 @@ module rgmii_phy_model #(
             end
 
             drive_nibble(edge_fixed >> 16, {valid, value[3:0]}, 1'b1);
-            edge_fixed = edge_fixed + half;
-            drive_nibble(edge_fixed >> 16, {valid, value[7:4]}, 1'b0);
-            edge_fixed = edge_fixed + half;
+            drive_nibble((edge_fixed + 2 * half * RX_HIGH_PERCENT / 100) >> 16, {valid, value[7:4]}, 1'b0);
+            edge_fixed = edge_fixed + 2 * half;
             cycle = cycle + 1;
         end
     end
@@ -391,7 +433,7 @@ module rgmii_phy_model #(
         end
     endtask
 
-    always @(tx_clock) begin
+    always @(posedge tx_clock or negedge tx_clock) begin
         if ($time > 0 && (tx_clock_before === 1'b0 || tx_clock_before === 1'b1) &&
             tx_clock === ~tx_clock_before) begin
             if (tx_change_last >= 0 && $time - tx_change_last < 2 * HALF_PS)

@@ -48,6 +48,7 @@ module spi_flash_model #(
     reg [23:0] operation_address;
     time       busy_start;
     time       busy_end;
+    integer    operations = 0;
     reg [7:0]  page_data [0:255];
     reg        page_given [0:255];
     integer    page_count;
@@ -179,6 +180,10 @@ module spi_flash_model #(
             operation_address = address;
             busy_start        = $time;
             busy_end          = $time + length_ns * 64'd1000;
+            operations        = operations + 1;
+            fork
+                busy_timer(operations, length_ns * 64'd1000);
+            join_none
         end
     endtask
 
@@ -207,16 +212,21 @@ module spi_flash_model #(
         end
     endtask
 
-    always @(posedge busy) begin : busy_timer
-        while (busy) begin
-            #(BUSY_STEP_NS * 1000);
-            if (busy && !power_fail && $time >= busy_end) begin
-                apply(65536);
-                busy               = 1'b0;
-                write_enable_latch = 1'b0;
-            end
+    // An operation ends at the first busy step at or after its length, and
+    // its timer sleeps until then. A power failure leaves the timer of the
+    // cut operation without effect.
+    task automatic busy_timer(input integer operation, input time length);
+        time step;
+        time steps;
+        step = BUSY_STEP_NS * 64'd1000;
+        steps = (length + step - 1) / step;
+        #((steps > 0 ? steps : 1) * step);
+        if (operation == operations && busy && !power_fail) begin
+            apply(65536);
+            busy               = 1'b0;
+            write_enable_latch = 1'b0;
         end
-    end
+    endtask
 
     // A power failure stops the device at once. A program has programmed the
     // share of its bytes that its elapsed time gives, an erase has erased that

@@ -50,13 +50,6 @@ module sync_sram_model #(
 
     initial pins_now = pins;
 
-    always @(pins) begin
-        if (pins_changed != $time)
-            pins_before = pins_now;
-        pins_now = pins;
-        pins_changed = $time;
-    end
-
     // command pipeline: 0 idle, 1 read, 2 write
     logic [1:0]  stage_operation [0:1];
     logic [19:0] stage_address [0:1];
@@ -70,40 +63,29 @@ module sync_sram_model #(
     logic        output_valid = 1'b0;
     assign data = (output_word[36] && !output_enable_n) ? output_word[35:0] : 36'bz;
 
-    // Changes of the output wait in a queue in time order, because a word
-    // becomes valid after the next edge and Verilator takes the value of a
-    // delayed nonblocking assignment only when the delay ends.
-    localparam integer QUEUE = 8;
-    longint      change_time [0:QUEUE-1];
-    logic [37:0] change_word [0:QUEUE-1];
-    integer      change_head = 0;
-    integer      change_count = 0;
+    // Each change of the output is a forked update that carries its word,
+    // because a word becomes valid after the next edge and Verilator takes
+    // the value of a delayed nonblocking assignment only when the delay ends.
+    // The updates keep their order, because the clock period is at least
+    // 10 ns.
     logic        driving_queued = 1'b0;
+
+    task automatic output_change(input longint delay, input logic [37:0] change);
+        #(delay);
+        {output_valid, output_word} = change;
+    endtask
 
     task automatic schedule(input longint delay, input logic driving, input logic valid,
                             input logic [35:0] word);
-        integer slot;
-        if (change_count == QUEUE)
-            $fatal(1, "%s: output change queue overflow", NAME);
-        slot = (change_head + change_count) % QUEUE;
-        change_time[slot] = $time + delay;
-        change_word[slot] = {valid, driving, word};
-        change_count = change_count + 1;
+        fork
+            output_change(delay, {valid, driving, word});
+        join_none
         driving_queued = driving;
     endtask
 
-    initial begin
+    initial
         if (READ_VALID_PS >= 10000 + READ_HOLD_PS || READ_VALID_PS >= 10000 + DRIVE_ON_PS)
             $fatal(1, "%s: READ_VALID_PS must end before the next word turns bad", NAME);
-        forever begin
-            wait (change_count != 0);
-            if (change_time[change_head] > $time)
-                #(change_time[change_head] - $time);
-            {output_valid, output_word} = change_word[change_head];
-            change_head = (change_head + 1) % QUEUE;
-            change_count = change_count - 1;
-        end
-    end
 
     // input timing
     longint control_changed = -1_000_000;
@@ -120,24 +102,44 @@ module sync_sram_model #(
         errors = errors + 1;
     endtask
 
-    always @(chip_enable_n, advance_n, clock_enable_n) begin
-        if ($time - last_edge < HOLD_PS)
-            timing_error("hold violated on a control input");
-        control_changed = $time;
-    end
+    // One sensitivity on all inputs, and the groups that changed are found
+    // by comparison. A list per group would cost Verilator a trigger per
+    // signal on every evaluation of the whole design.
+    always @(pins) begin : input_change
+        logic [19:0] address_was;
+        logic        select_was, write_was, advance_was, enable_was;
+        logic [3:0]  bytes_was;
+        logic [35:0] data_was;
 
-    always @(address, write_enable_n, byte_write_n) begin
-        if (last_edge_command && $time - last_edge < HOLD_PS)
-            timing_error("hold violated on the address or write enable");
-        command_changed = $time;
-    end
+        {address_was, select_was, write_was, advance_was, enable_was, bytes_was, data_was} = pins_now;
 
-    always @(data) begin
-        if (!output_word[36]) begin
-            if (last_edge_write && $time - last_edge < HOLD_PS)
-                timing_error("hold violated on the write data");
-            data_changed = $time;
+        if ({select_was, advance_was, enable_was} !== {chip_enable_n, advance_n, clock_enable_n}) begin
+            if ($time - last_edge < HOLD_PS)
+                timing_error("hold violated on a control input");
+            control_changed = $time;
         end
+
+        if ({address_was, write_was, bytes_was} !== {address, write_enable_n, byte_write_n}) begin
+            if (last_edge_command && $time - last_edge < HOLD_PS)
+                timing_error("hold violated on the address or write enable");
+            command_changed = $time;
+        end
+
+        if (data_was !== data) begin
+            if (!output_word[36]) begin
+                if (last_edge_write && $time - last_edge < HOLD_PS)
+                    timing_error("hold violated on the write data");
+                data_changed = $time;
+            end else if (output_enable_n === 1'b0 && data !== output_word[35:0]) begin
+                $display("[%0t] %s: ERROR data bus driven by both sides", $time, NAME);
+                errors = errors + 1;
+            end
+        end
+
+        if (pins_changed != $time)
+            pins_before = pins_now;
+        pins_now = pins;
+        pins_changed = $time;
     end
 
     initial begin
@@ -274,12 +276,6 @@ module sync_sram_model #(
     always @(posedge output_valid)
         if (output_enable_n !== 1'b0) begin
             $display("[%0t] %s: ERROR read data held back by output enable", $time, NAME);
-            errors = errors + 1;
-        end
-
-    always @(data)
-        if (output_word[36] && output_enable_n === 1'b0 && data !== output_word[35:0]) begin
-            $display("[%0t] %s: ERROR data bus driven by both sides", $time, NAME);
             errors = errors + 1;
         end
 

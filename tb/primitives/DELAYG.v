@@ -37,12 +37,62 @@ module DELAYG #(
         if (NOMINAL_PS == 0) begin : none
             assign Z = A;
         end else begin : line
-            wire fast;
-            wire slow;
+            // Z is the OR of an early and a late inertial copy of A, delayed
+            // by SHORTEST_PS and LONGEST_PS. A copy's change is lost exactly
+            // when A changes again within its delay, so we bring both copies
+            // up to date at the next change of A and schedule only the
+            // updates that move Z, normally one per change. Two delayed
+            // continuous assignments would wake the simulator twice per
+            // change and cost Verilator far more.
+            logic   early = 1'bx;
+            logic   late = 1'bx;
+            logic   previous;
+            longint previous_time = -1;
+            longint changes = 0;
 
-            assign #(SHORTEST_PS) fast = A;
-            assign #(LONGEST_PS) slow = A;
-            assign Z = fast | slow;
+            assign Z = early | late;
+
+            task automatic update(input longint change, input longint delay, input logic both,
+                                  input logic value);
+                #(delay);
+                if (changes == change) begin
+                    early = value;
+                    if (both)
+                        late = value;
+                end
+            endtask
+
+            always @(A) begin : follow
+                logic first;
+
+                if (previous_time >= 0) begin
+                    if ($time - previous_time >= SHORTEST_PS)
+                        early = previous;
+                    if ($time - previous_time >= LONGEST_PS)
+                        late = previous;
+                end
+                previous = A;
+                previous_time = $time;
+                changes = changes + 1;
+
+                // Z after the early copy has taken A, and after both have
+                first = A | late;
+                if (first !== (early | late))
+                    fork
+                        update(changes, SHORTEST_PS, 1'b0, A);
+                    join_none
+                if ((A | A) !== first)
+                    fork
+                        update(changes, LONGEST_PS, 1'b1, A);
+                    join_none
+            end
+
+            // An input that never changes is passed once both copies have it
+            initial
+                #(LONGEST_PS) if (changes == 0) begin
+                    early = A;
+                    late = A;
+                end
         end
     endgenerate
 

@@ -99,6 +99,11 @@ module EHXPLLL #(
     longint interval;
     reg     trusted;
 
+    // Every change of the reference state is counted, so that the output
+    // dividers wait for the count to move instead of each evaluating its
+    // own condition in every simulation step.
+    integer reference_changes = 0;
+
     always @(posedge CLKI) begin
         interval = $time - edge_time;
         trusted = input_edges > 0 && !(edge_period > 0 && interval > 3 * edge_period);
@@ -120,12 +125,14 @@ module EHXPLLL #(
             running = 1'b1;
             run_start = $time;
         end
+        reference_changes = reference_changes + 1;
     end
 
     // reference loss and reset
     always @(posedge RST) begin
         running = 1'b0;
         wait_anchor = 1'b1;
+        reference_changes = reference_changes + 1;
     end
 
     initial begin
@@ -135,6 +142,7 @@ module EHXPLLL #(
             if (running && edge_period > 0 && ($time - edge_time) > 3 * edge_period) begin
                 running = 1'b0;
                 wait_anchor = 1'b1;
+                reference_changes = reference_changes + 1;
             end
             LOCK = running && !RST && ($time - run_start) >= LOCK_TIME_PS;
         end
@@ -149,7 +157,8 @@ module EHXPLLL #(
         .PHASE(CLKOP_CPHASE * 8 + CLKOP_FPHASE - FEEDBACK_PHASE),
         .ENABLED(CLKOP_ENABLE == "ENABLED")
     ) output_op (
-        .running(running), .epoch(epoch), .input_edges(input_edges), .anchor_edge(anchor_edge),
+        .running(running), .epoch(epoch), .changes(reference_changes), .input_edges(input_edges),
+        .anchor_edge(anchor_edge),
         .edge_time(edge_time), .edge_period(edge_period), .clock(CLKOP)
     );
 
@@ -158,7 +167,8 @@ module EHXPLLL #(
         .PHASE(CLKOS_CPHASE * 8 + CLKOS_FPHASE - FEEDBACK_PHASE),
         .ENABLED(CLKOS_ENABLE == "ENABLED")
     ) output_os (
-        .running(running), .epoch(epoch), .input_edges(input_edges), .anchor_edge(anchor_edge),
+        .running(running), .epoch(epoch), .changes(reference_changes), .input_edges(input_edges),
+        .anchor_edge(anchor_edge),
         .edge_time(edge_time), .edge_period(edge_period), .clock(CLKOS)
     );
 
@@ -167,7 +177,8 @@ module EHXPLLL #(
         .PHASE(CLKOS2_CPHASE * 8 + CLKOS2_FPHASE - FEEDBACK_PHASE),
         .ENABLED(CLKOS2_ENABLE == "ENABLED")
     ) output_os2 (
-        .running(running), .epoch(epoch), .input_edges(input_edges), .anchor_edge(anchor_edge),
+        .running(running), .epoch(epoch), .changes(reference_changes), .input_edges(input_edges),
+        .anchor_edge(anchor_edge),
         .edge_time(edge_time), .edge_period(edge_period), .clock(CLKOS2)
     );
 
@@ -176,7 +187,8 @@ module EHXPLLL #(
         .PHASE(CLKOS3_CPHASE * 8 + CLKOS3_FPHASE - FEEDBACK_PHASE),
         .ENABLED(CLKOS3_ENABLE == "ENABLED")
     ) output_os3 (
-        .running(running), .epoch(epoch), .input_edges(input_edges), .anchor_edge(anchor_edge),
+        .running(running), .epoch(epoch), .changes(reference_changes), .input_edges(input_edges),
+        .anchor_edge(anchor_edge),
         .edge_time(edge_time), .edge_period(edge_period), .clock(CLKOS3)
     );
 
@@ -194,6 +206,7 @@ module pll_output_divider #(
 ) (
     input  wire    running,
     input  integer epoch,
+    input  integer changes,
     input  longint input_edges,
     input  longint anchor_edge,
     input  longint edge_time,
@@ -215,13 +228,15 @@ module pll_output_divider #(
     initial begin
         clock = 1'b0;
         if (ENABLED) forever begin
-            wait (running);
+            while (!running)
+                @(changes);
             my_epoch = epoch;
             half_count = 0;
             while (running && epoch == my_epoch) begin
                 position = OFFSET + half_count * HALF_PERIOD;
                 reference_edge = anchor_edge + position / UNITS_PER_INPUT;
-                wait (input_edges >= reference_edge || !running || epoch != my_epoch);
+                while (!(input_edges >= reference_edge || !running || epoch != my_epoch))
+                    @(changes);
                 if (!running || epoch != my_epoch) break;
                 base_time = edge_time - (input_edges - reference_edge) * edge_period;
                 target = base_time + ((position % UNITS_PER_INPUT) * edge_period) / UNITS_PER_INPUT;

@@ -78,8 +78,9 @@ module IDDRX1F #(
     endtask
 
     // Only a 0-to-1 or 1-to-0 change of SCLK is an edge, and nothing at time 0
-    // counts, when the simulator settles its initial values.
-    always @(SCLK) begin
+    // counts, when the simulator settles its initial values. The edges are
+    // named, so that Verilator reuses the triggers of the registers above.
+    always @(posedge SCLK or negedge SCLK) begin
         if ($time > 0 && !RST && (clock_before === 1'b0 || clock_before === 1'b1) &&
             (SCLK === ~clock_before)) begin
             if (last_change >= 0) begin

@@ -114,10 +114,11 @@ module MULT18X18D (
     wire [18:0] a_stage = REG_INPUTA_CLK == "NONE" ? a_in : a_register;
     wire [18:0] b_stage = REG_INPUTB_CLK == "NONE" ? b_in : b_register;
 
-    // product
-    wire signed [36:0] a_extended = {{19{a_stage[18] & a_stage[17]}}, a_stage[17:0]};
-    wire signed [36:0] b_extended = {{19{b_stage[18] & b_stage[17]}}, b_stage[17:0]};
-    wire signed [73:0] full_product = a_extended * b_extended;
+    // Only the low 36 bits of the product are used, so a 64-bit product is
+    // enough. A full 74-bit one makes Verilator multiply in wide words.
+    wire signed [63:0] a_extended = {{46{a_stage[18] & a_stage[17]}}, a_stage[17:0]};
+    wire signed [63:0] b_extended = {{46{b_stage[18] & b_stage[17]}}, b_stage[17:0]};
+    wire signed [63:0] full_product = a_extended * b_extended;
     wire [36:0] product = {a_stage[18] | b_stage[18], full_product[35:0]};
 
     // pipeline and output registers
@@ -275,7 +276,7 @@ module MULT18X18D (
     assign SROB17 = b_stage[17];
 
     // verilator lint_off UNUSEDSIGNAL
-    wire unused = &{1'b0, full_product[73:36], {SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0}, {SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0}};
+    wire unused = &{1'b0, full_product[63:36], {SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0}, {SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0}};
     // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -176,9 +176,7 @@ here once.
     run twelve at a time, which was not timed (`runs/ci_time.md`).
 22. **Testbench self-test.** `make -f tb/sim.mk tb-selftest` does not build
     on this tree: `tb_top.v` reads the flash agent's `boot_state`, which the
-    stand-in image of the self-test lacks. Model changes that make the
-    top-level simulation about 1.5 times faster were measured outside the
-    repository and are not in it.
+    stand-in image of the self-test lacks.
 23. **Block RAM collisions in the netlist run.** 82 of 109 block RAMs read a
     word in the edge that writes it in `two_ping_basic`, which the netlist
     model answers with random data; the reports still matched in that one
