@@ -654,11 +654,10 @@ Cases
      - a register write and a flash read that arrive during the start-up load
      - the host's value stays, the read runs after the load
 
-On the integrated image every case passes except ``readback_sram_reset``,
-which is a listed miss: the SRAM model reports read data held back by output
-enable when an SRAM reset ends two reads that are still in the SRAM's
-pipeline. The results and run times are in the top-level verification runs
-record.
+On the integrated image every case passes. ``readback_sram_reset`` failed
+until the pads kept output enable on through an SRAM reset for the reads
+still in the SRAM's pipeline. The results and run times are in the top-level
+verification runs record.
 
 ``first_ping_after_reset`` was seen to fail on a copy of the design whose slot
 table came out of reset with every slot complete: ping 0 read 8,192 unwritten

@@ -215,6 +215,9 @@ The pad registers take their reset on a clock edge, from a register that
 follows the SRAM side's reset, and start deselected at configuration. An SRAM
 pin therefore changes only at a rising edge of sram_clock, also when a reset
 begins in the middle of a write, and always meets the SRAM's setup and hold.
+Output enable is the exception. A reset that comes while reads are in flight
+leaves it on until the SRAM has driven their words, which the bank then
+ignores, so the SRAM never has a word ready while its outputs are disabled.
 
 The 36 tristate registers are instantiated as ``TRELLIS_FF`` with ``BB``
 buffers in synthesis, because yosys merges identical inferred flops into one,
@@ -317,8 +320,10 @@ sram_clock edge.
      - During a reset of either domain
      - After it
    * - pads
-     - deselected from the next edge: ``chip_enable_n``, ``write_enable_n``
-       and ``output_enable_n`` high, data bus released
+     - deselected from the next edge: ``chip_enable_n`` and
+       ``write_enable_n`` high, data bus released. ``output_enable_n`` goes
+       high once no read issued before the reset is left in the SRAM's
+       pipeline, at most three edges later
      - idle until a stream or readback starts
    * - ``bank_ready``
      - low

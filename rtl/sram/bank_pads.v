@@ -59,14 +59,24 @@ module bank_pads #(
         output_enable_n_q = 1'b1;
     end
 
+    // reads on the pads, newest first
+    reg [2:0] read_history;
+
+    initial read_history = 3'd0;
+
+    always @(posedge sram_clock)
+        read_history <= {read_history[1:0], !chip_enable_n_q && write_enable_n_q};
+
     // The pad reset is synchronous, so an SRAM pin never changes between
-    // two clock edges, also when a reset begins.
+    // two clock edges, also when a reset begins. Output enable stays on
+    // through a reset until the reads already in the SRAM's pipeline have
+    // left it, because the SRAM still drives their words.
     always @(posedge sram_clock)
         if (reset) begin
             address_q         <= 20'd0;
             chip_enable_n_q   <= 1'b1;
             write_enable_n_q  <= 1'b1;
-            output_enable_n_q <= 1'b1;
+            output_enable_n_q <= !(!chip_enable_n_q && write_enable_n_q) && read_history == 3'd0;
         end else begin
             address_q         <= command_address;
             chip_enable_n_q   <= !command_valid;

@@ -62,7 +62,7 @@ changes, and were not repeated.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Every report and reply matches the bit-exact model bit for bit | met, with one listed miss | 38 of 39 cases; `readback_sram_reset` fails in the SRAM model's output-enable check | `runs/ci_time.md`, `runs/verification.md` |
+| Every report and reply matches the bit-exact model bit for bit | met in the cases run | 38 of 39 cases at commit 28bb21f, and `readback_sram_reset` passes since the output-enable fix, with four other SRAM reset cases | `runs/ci_time.md`, `runs/verification.md`, `runs/bank_controller_readback.md` |
 | INT8 velocity spread at most 1.10 × double precision, per axis, 1,000 pings | met | 1.003, 1.001, 0.998 | `runs/accuracy.md` |
 | core_clock 120 MHz in the full place and route, committed seed and one other | met on seeds 2 (committed), 3 and 4, **missed on seed 1** | 129.6, 126.6 and 123.8 MHz on seeds 2, 3 and 4, 119.1 MHz on seed 1 | `runs/pnr_full_chip.md`, run 8 |
 | sram_clock 100, link_clock 125, Ethernet 125 MHz | met on all four seeds | 121.2, 182.0, 161.6 and 143.3 MHz on seed 2 | `runs/pnr_full_chip.md`, run 8 |
@@ -115,13 +115,9 @@ here once.
    when a path fails. It gives the global clock network no delay or skew,
    skips pad inputs, and gets related clocks wrong, which the image has none
    of (`runs/hold_probe.md`).
-5. **Listed misses.** `readback_sram_reset` fails because the SRAM model
-   reports read data held back by output enable when an SRAM reset ends two
-   reads still in the SRAM's pipeline, and the pads drive output enable
-   inactive at once. Its model check matched 18 of 18 in a separate run.
-   Either the pads should finish the SRAM's pipeline before they deselect it,
-   or the model should accept reads cut by a reset
-   (`runs/verification.md`).
+5. **Listed misses.** None at present. `readback_sram_reset` was one until
+   the pads kept output enable on through an SRAM reset for the reads still in
+   the SRAM's pipeline (`runs/bank_controller_readback.md`).
 6. **Ping registers across commands.** The 128 trims take two commands, and a
    ping that starts between two commands takes some old and some new values
    without a flag. A host that must not mix them clears the run bit first.

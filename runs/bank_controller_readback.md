@@ -135,3 +135,29 @@ The readback path has no top-level case, because `cvl_top` does not wire the
 readback engine and the packet engine's side is not built in this tree. The
 budget's figures are assumed, the DELAYG step above all. The phase of the
 real forwarded clock was not measured, and nextpnr times none of it.
+
+## Output enable through an SRAM reset
+
+`readback_sram_reset` resets the SRAM domain while a readback is running. It
+failed in the SRAM model with two errors, `read data held back by output
+enable`, because the pad register of output enable went high on the first
+edge of the reset while two reads were still in the SRAM's pipeline. The
+model check of its reports passed. The words were lost anyway, as the reset
+closes the readback, but the SRAM was left with words to drive and its
+outputs disabled, which the model rightly treats as a controller fault.
+
+The pads now keep a three-edge history of the reads they issued, and during
+a reset output enable goes high only when that history is empty. Chip enable
+and write enable still go high on the first edge, so no new access starts,
+and the data bus is released as before.
+
+| Case (copy of commit 5f05fc9 with the change) | Before | After |
+|---|---|---|
+| `readback_sram_reset` | 2 SRAM model errors, reports 18 of 18 | pass, reports 18 of 18 |
+| `domain_reset_sram` | pass | pass |
+| `first_access_sram` | pass | pass |
+| `first_ping_after_reset` | pass | pass |
+| `two_ping_basic` | pass | pass |
+
+The case is no longer a listed miss. The full set of cases was run again
+with the integrated tree (`runs/verification.md`).
