@@ -77,7 +77,7 @@ changes, and were not repeated.
 | Smoke test on the synthesized netlist | met on an earlier tree | `two_ping_basic` bit for bit at commit 18d2e4d | `runs/netlist_smoke.md` |
 | Line coverage of the testbench at least 90 % | met | 97.5 % in all, every unit 91.9 % or more | `runs/verification.md` |
 | No unknown control output after reset in Icarus | not measured on this RTL | met before this round | `runs/verification.md` |
-| Full-length runs show the stated rates | not measured on this RTL | 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, on the RTL before this round | `runs/full_length.md` |
+| Full-length runs show the stated rates | met at commit 5f05fc9 | four 128-cell pings at the minimum period, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
 | Murphi models of the host protocol and the slot table | met, with a protocol change | 6 runs, 15 planted faults found | `runs/model_check.md` |
 | CI within twenty minutes | **not met** on a loaded machine | 22 min 57 s, passing, with 12 cases side by side not yet timed | `runs/ci_time.md` |
 

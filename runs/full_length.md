@@ -24,8 +24,39 @@ found. Two faults of the monitors that this run showed were fixed (a 32-bit
 constant overflow that made the bank rates negative, and a first MAC measure
 that was too high).
 
+## Run on commit 5f05fc9
+
+The target was run again on the RTL of commit 5f05fc9, which has every unit
+but the water-track window, in a build folder of its own on a machine shared
+with other simulations:
+
+```
+full-length full_length: PASS
+Simulation: 31,209,329 core cycles in 3,479 s (8,971 cycles/s), exit status 0. Model check: 95 passed, 0 failed.
+```
+
+All four reports and every reply of the hold, the three readbacks and the
+release matched the model bit for bit, and no model or register check
+reported an error.
+
+| Figure | Value | Limit |
+|---|---|---|
+| MAC schedule per cell, 372 cells timed | 49,195 core cycles in every cell | 61,440 |
+| Write rate of the writing bank during a ping | 7.93 M words/s | |
+| Replay rate of the other bank during a ping | 7.93 M words/s | |
+| Reads of bank B between triggers 2 and 3, replay and readback | 8.18 M words/s | |
+| Report latency from the last bottom-window sample | 2 µs for ping 0 (no partner), 497 µs for pings 1 to 3 | 2,000 µs |
+| Readback, 81 replies, 20,488 words | 15.21 M words/s over 1,347 µs, 16.63 µs per reply | |
+
+The readback ran while ping 2 was recorded and correlated against ping 1's
+held slot, and the MAC schedule and the report latency did not move. The
+20,488 words are 16,384 sample words, 4,096 exponent words and 8 context
+words. The monitor again timed 372 cells of the 384 that have a partner. It
+times a cell only when the replay count since the last ping start has passed
+the cell's first partner word, so a cell whose end comes after a later ping
+start is not timed. Which 12 cells those were was not traced.
+
 ## Not run
 
-The target was not run on the RTL that lands, so the readback rate has no
-measured figure yet. With the top-level simulation at about 5,000 core cycles
-per second, the run takes about two hours.
+Later changes to the DELAYG settings and the packet engine are not in this
+run unless a later section says so.
