@@ -266,11 +266,10 @@ verification description.
        hold at the receive capture is −0.35 ns with the first receive budget,
        and the link budget also left out its clock's duty term.
      - high
-     - The duty term is in both budgets. The link keeps 0.15 ns on its
-       falling edges. The RGMII receive budget has no setting that closes on
-       the assumed register figures (68 steps balances it at −0.17 ns), so it
-       stays open in the known-issue list until the data sheet's setup and
-       hold or a PHY with a tighter clock are known.
+     - The duty term is in both budgets. With the register and buffer
+       figures of the Project Trellis timing database, the link keeps 0.80 ns
+       on its falling edges at 60 steps and the RGMII receive 0.69 ns at the
+       duty limits at 10 steps.
      - ``runs/io_capture.md``
    * - 28
      - The readback limit was 833 µs in the engine, 150 µs in the latency

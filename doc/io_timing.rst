@@ -3,11 +3,60 @@ External interface timing
 
 Every external interface of the image is registered in the I/O cell, so its
 timing is fixed by the pad, the clock network and the board, and nextpnr does
-not time it. The budgets below add those parts up. Figures marked *(assumed)*
-are board, part or device figures that no run here measured. They must be
-replaced with the data sheets of the parts on the board before the pinout is
-released to layout, and a budget that then goes negative is a design change,
-not a constraint to relax.
+not time it. The budgets below add those parts up. No figure in them was
+measured here. Figures marked *(database)* are those of the Project Trellis
+ECP5 timing database for speed grade 8, which nextpnr-ecp5 itself times with.
+Figures marked *(routed)* are the delays that nextpnr gives the routed arcs
+inside and next to the I/O cells, the same on every route of the run record
+(``runs/io_capture.md``). Figures marked *(assumed)* are board, part or device
+figures that no source read here gives. They must be replaced with the data
+sheets of the parts on the board before the pinout is released to layout, and
+a budget that then goes negative is a design change, not a constraint to
+relax.
+
+Device figures
+--------------
+
+The database gives one figure for each register arc (its minimum, typical and
+maximum are equal) and a minimum, typical and maximum for each pad buffer. We
+take the longest buffer delay wherever a late signal hurts (setup) and the
+shortest wherever an early one does (hold). The pad buffer has one entry per
+I/O type, whatever the drive strength and slew. The IDDRX1F entry lists setup
+and hold against the rising edge of CLK only, and we apply it to the falling
+edge as well. Bank B's pins on the top banks use SIOLOGIC cells, for which
+the database has no entry of its own, so they take the IOLOGIC figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - IOLOGIC in IDDRX1F mode, DI setup and hold to CLK *(database)*
+     - 305 ps and 197 ps
+   * - IOLOGIC in IREG mode, DI setup and hold to CLK *(database)*
+     - 317 ps and 258 ps
+   * - IOLOGIC in OREG mode, CLK to IOLDO *(database)*
+     - 1,018 ps
+   * - IOLOGIC in ODDRX1F mode, CLK to IOLDO *(database)*
+     - 739 ps to 743 ps
+   * - IOLOGIC in TSREG mode, CLK to IOLTO *(database)*
+     - 763 ps
+   * - PIO in LVCMOS25, PAD to PADDI, PADDO to PAD, PADDT to PAD *(database)*
+     - 826 to 876 ps, 1,736 to 1,766 ps, 1,747 to 1,940 ps
+   * - PIO in LVDS, PAD to PADDI *(database)*
+     - 437 ps
+   * - PIO in LVCMOS33, PAD to PADDI *(database)*
+     - 921 ps to 970 ps
+   * - PIO to IOLOGIC (PADDI), IOLOGIC to PIO (IOLDO and IOLTO) *(routed)*
+     - 50 ps, 100 ps and 50 ps
+   * - link clock pad to the link PLL's CLKI, CLKOP back to its CLKFB,
+       CLKOP to its DCCA *(routed)*
+     - 250 ps, 699 ps and 150 ps
+   * - RGMII receive clock pad to its DCCA *(routed)*
+     - 250 ps
+
+For comparison, speed grade 6 gives 401 ps and 235 ps for the IDDRX1F and 887
+to 1,005 ps for the LVCMOS25 input buffer.
 
 Assumed figures
 ---------------
@@ -17,15 +66,13 @@ Assumed figures
 
    * - Figure
      - Value
-   * - ECP5 output register clock to pad, LVCMOS25 8 mA fast slew *(assumed)*
-     - 4.0 ns
-   * - ECP5 input register setup, data at the pad to the clock edge at the register *(assumed)*
-     - 0.5 ns
-   * - ECP5 input register hold, data at the pad to the clock edge at the register *(assumed)*
-     - 1.5 ns
-   * - spread of the clock edge at an input register around its nominal time
+   * - spread of the clock edge at an I/O register around its nominal time
        (PLL phase error, global network) *(assumed)*
      - ±0.1 ns
+   * - global clock insertion from a PCLK pin to an input register *(assumed)*
+     - 3.0 ns
+   * - DELAYG delay per step *(assumed)*
+     - 25 ps ± 10 %
    * - skew between two pads of one bank on one clock *(assumed)*
      - 0.3 ns
    * - board trace, each way, matched within a bus *(assumed)*
@@ -36,13 +83,10 @@ Assumed figures
      - 1.3 ns
    * - pipelined SRAM setup and hold of inputs *(assumed)*
      - 1.4 ns and 0.4 ns
-   * - global clock insertion from a PCLK pin to an input register *(assumed)*
-     - 3.0 ns
    * - front-end lane-to-clock skew, front end and board *(assumed)*
      - ±0.5 ns
-   * - ``tx_clock`` high or low time against half the period *(assumed)*
-     - ±0.2 ns
-   * - ``link_clock`` high or low time against half the period *(assumed)*
+   * - ``sram_clock``, ``tx_clock`` and ``link_clock`` high or low time
+       against half the period *(assumed)*
      - ±0.2 ns
    * - RGMII PHY transmit capture setup and hold at its pins, transmit delay strapped off *(assumed)*
      - 1.0 ns each
@@ -51,17 +95,53 @@ Assumed figures
    * - RGMII PHY receive clock high or low time, the RGMII limit of 45 % to 55 %
      - 3.6 ns at least
 
+The global network between a DCCA and the I/O cells is not in the database,
+and nextpnr gives its arcs no delay, so the insertion stays assumed. Of its
+3.0 ns, the RGMII clock's own input buffer (0.85 ns) and the route to its DCCA
+(0.25 ns) leave 1.9 ns for the global network, which the link clock takes as
+well. The DELAYG step is not in the database either. nextpnr-ecp5 0.11.1
+accepts DELAYG's DEL_MODE settings (SCLK_CENTERED and the others) but writes
+only DEL_VALUE to the bitstream, so the factory delay presets are not
+available, and the data sheet's figures for centred interfaces do not apply.
+Every delay line of the image is therefore set in steps.
+
 Input registers
 ---------------
 
-Every input of the RGMII receive port and of the link passes a DELAYG delay
-line and then an IDDRX1F, both in the pin's I/O cell. The register's setup
-``tS`` and hold ``tH`` count from the data at the pad to the clock edge as it
-reaches the register. The delay line moves the data later by ``D``, within
-the spread of its step (25 ps ± 10 %, in the SRAM table), so a rising or
-falling change arrives between 0.9 ``D`` and 1.1 ``D`` after it left the pad.
-The delay line has 128 steps (DEL_VALUE is a 7-bit setting), so ``D`` is at
-most 3.175 ns.
+Every input of the RGMII receive port and of the link passes its input buffer,
+a DELAYG delay line and then an IDDRX1F, all in the pin's I/O cell. We count
+the register's setup ``tS`` and hold ``tH`` from the data at the pad to the
+clock edge as it reaches the register, so each takes in the buffer delay
+``p`` and its route to the IOLOGIC. With the database's figures that gives
+``tS`` = setup + longest ``p`` and ``tH`` = hold − shortest ``p``. The
+buffer delays the data by more than the register's hold, so ``tH`` is
+negative and the data at the pad may change a little before the clock edge
+reaches the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``p``
+     - ``tS``
+     - ``tH``
+   * - link lanes, LVDS, IDDRX1F
+     - 0.487 ns
+     - 0.792 ns
+     - −0.290 ns
+   * - RGMII receive, LVCMOS25, IDDRX1F
+     - 0.876 ns to 0.926 ns
+     - 1.231 ns
+     - −0.679 ns
+   * - SRAM read capture, LVCMOS25, IREG
+     - 0.876 ns to 0.926 ns
+     - 1.243 ns
+     - −0.618 ns
+
+The delay line moves the data later by ``D``, within the spread of its step,
+so a rising or falling change arrives between 0.9 ``D`` and 1.1 ``D`` after it
+left the pad. The delay line has 128 steps (DEL_VALUE is a 7-bit setting), so
+``D`` is at most 3.175 ns.
 
 Take all times from a clock edge at the clock pin. The data that this edge
 samples may still change at the pad until ``e1``, after every skew, and the
@@ -78,7 +158,9 @@ far end put it. A falling-edge capture then loses ``d`` on both sides::
 The two margins are equal for ``D = I + (tH − tS) / 2 − (e1 + e2) / 2``, and
 each is then ``(e2 − e1 − tS − tH) / 2 − u − d − 0.1 D``. The spread of the
 delay line does not move the best setting, it only takes its share of the
-margin.
+margin. Because ``I`` is assumed, each row below also gives the range of ``I``
+over which its setting keeps both margins positive, from
+``u + d + tS + e1 + 1.1 D`` to ``e2 + 0.9 D − u − d − tH``.
 
 .. list-table::
    :header-rows: 1
@@ -90,89 +172,86 @@ margin.
      - ``d``
      - ``D``
      - Setup and hold margins
+     - Closes for ``I``
    * - link lanes, rising edges
      - −1.5 ns
      - 1.5 ns
+     - 2.04 ns
      - 0 ns
-     - 0 ns
-     - 0.5 ns, 20 steps
-     - 0.35 ns and 0.35 ns
+     - 1.5 ns, 60 steps
+     - 1.00 ns and 1.00 ns
+     - 1.04 ns to 3.04 ns
    * - link lanes, falling edges
      - −1.5 ns
      - 1.5 ns
-     - 0 ns
+     - 2.04 ns
      - 0.2 ns
-     - 0.5 ns, 20 steps
-     - 0.15 ns and 0.15 ns
-   * - RGMII receive data and control, clock at 45 % or 55 %
+     - 1.5 ns, 60 steps
+     - 0.80 ns and 0.80 ns
+     - 1.24 ns to 2.84 ns
+   * - RGMII receive, rising edges at 45 % and falling edges at 55 %
      - 0.7 ns
      - 2.9 ns
      - 3.0 ns
      - 0 ns
-     - 1.5 ns, 60 steps (built)
-     - 0.05 ns and −0.35 ns
-   * - the same, margins balanced
+     - 0.25 ns, 10 steps
+     - 0.69 ns and 0.70 ns
+     - 2.31 ns to 3.70 ns
+   * - RGMII receive, rising edges at 55 % and falling edges at 45 %
      - 0.7 ns
-     - 2.9 ns
+     - 3.7 ns
      - 3.0 ns
      - 0 ns
-     - 1.7 ns, 68 steps
-     - −0.17 ns and −0.17 ns
+     - 0.25 ns, 10 steps
+     - 0.69 ns and 1.50 ns
+     - 2.31 ns to 4.50 ns
+   * - RGMII receive, PHY receive delay on, any duty cycle (not built)
+     - −1.0 ns
+     - 1.0 ns
+     - 3.0 ns
+     - 0 ns
+     - 2.05 ns, 82 steps
+     - 0.41 ns and 0.42 ns
+     - 2.59 ns to 3.42 ns
 
-The register figures and the delay step are still assumed. The ECP5 family
-data sheet gives the setup and hold of generic DDR inputs in its External
-Switching Characteristics section, as the technical note ECP5 and ECP5-5G
-High-Speed I/O Interface says in its section on timing analysis for
-high-speed DDR interfaces, but its GDDRX1 figures have not been read here.
-Note that the technical note applies those figures at the ports (data pin
-against clock pin), so once read they replace ``I``, ``tS`` and ``tH`` of
-the rule together. Its one worked example, 0.32 ns of setup and of hold for
-a centred GDDRX2 input on an edge clock at 400 MHz, belongs to another
-interface and is not used.
-
-No setting closes the RGMII receive budget. The two sections below give the
-figures behind each row.
+Both inputs take their clock through the global network, so an error in its
+assumed 1.9 ns moves ``I`` of both by the same amount. The built settings
+keep all their margins positive for a global network delay from 1.21 ns to
+2.60 ns. The sections below give the figures behind each row, and the SRAM
+section the read capture.
 
 SRAM
 ----
 
 Every SRAM pin except the clock is registered on the rising edge of
-``sram_clock`` in its I/O cell. The clock pin's own I/O cell forwards
-``sram_clock`` inverted (ODDRX1F with D0 = 0 and D1 = 1) and delays it by
-2.5 ns in its output delay (DELAYG with 100 steps), so the SRAM samples its
-inputs 7.5 ns after the image changes them. We call this lag of the SRAM's
-clock edge behind the launching edge the clock phase ``φ``. The clock and the
-signals leave through the same kind of cell on the same clock network, so
-their clock-to-pad delay and their board trace cancel on the way to the SRAM,
-and only the pad skew, the trace mismatch and the uncertainty of ``φ`` remain.
-``φ`` is uncertain by the duty cycle of ``sram_clock``, because the inverted
-clock starts at the falling edge, and by the spread of the delay line.
+``sram_clock`` in its I/O cell, the address, controls and write data in OREG
+mode, the data pins' output enable in TSREG mode and the read capture in IREG
+mode. The clock pin's own I/O cell forwards ``sram_clock`` inverted (ODDRX1F
+with D0 = 0 and D1 = 1) and delays it by 2.5 ns in its output delay (DELAYG
+with 100 steps), so the SRAM samples its inputs 7.5 ns after the image changes
+them. We call this lag of the SRAM's clock edge behind the launching edge the
+clock phase ``φ``. ``φ`` is uncertain by the duty cycle of ``sram_clock``,
+because the inverted clock starts at the falling edge, and by the spread of
+the delay line, so ``φ`` = 7.5 ns ± 0.45 ns.
 
-The first design forwarded the clock in phase (``φ`` = 10 ns, the SRAM
-sampling one edge later), which left −0.9 ns of hold at the SRAM pins and
-0.5 ns of setup at the read capture. The figures below are those of the
-inverted and delayed clock.
-
-.. list-table:: Assumed figures of the SRAM budget, beside those above
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - ECP5 output register clock to pad, shortest *(assumed)*
-     - 2.5 ns
-   * - ``sram_clock`` high or low time against half the period *(assumed)*
-     - ±0.2 ns
-   * - DELAYG delay per step *(assumed)*
-     - 25 ps ± 10 %
-
-With these, ``φ`` = 5.0 + 2.5 = 7.5 ns ± 0.45 ns (0.2 ns of duty cycle and
-0.25 ns of delay spread).
+The clock and the signals leave through the same LVCMOS25 buffer on the same
+clock network, so their buffer delay, their route out of the IOLOGIC and their
+board trace cancel on the way to the SRAM, and the pad skew and the trace
+mismatch remain. Their registers differ, though. ODDRX1F takes 0.739 ns to
+0.743 ns from its clock to its output and OREG 1.018 ns, so the SRAM's clock
+edge comes 0.275 ns to 0.279 ns earlier against the address than ``φ`` alone
+says. An in-phase clock (``φ`` = 10 ns) would fail hold at the SRAM pins by
+more than 1 ns.
 
 Address, controls and write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A signal launched on edge ``n`` is taken by the SRAM edge ``φ`` later, and
-the next change comes on edge ``n + 1``, a period after the launch.
+the next change comes on edge ``n + 1``, a period after the launch. A data pin
+that stops driving after a write releases the bus through its TSREG (0.763 ns)
+and the buffer's output enable (1.747 ns at the shortest), which is up to
+0.294 ns ahead of an OREG change at the same corner. We count that release as
+the end of the write data.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +260,18 @@ the next change comes on edge ``n + 1``, a period after the launch.
      - Sum
      - Margin
    * - setup at the SRAM
-     - 7.05 ns (shortest ``φ``) − 0.3 ns skew − 0.2 ns trace mismatch − 1.4 ns
-     - 5.15 ns
-   * - hold at the SRAM
-     - 10.0 ns − 7.95 ns (longest ``φ``) − 0.3 ns − 0.2 ns − 0.4 ns
-     - 1.15 ns
+     - 7.05 ns (shortest ``φ``) − 0.279 ns (ODDRX1F against OREG) − 0.3 ns
+       skew − 0.2 ns trace mismatch − 1.4 ns
+     - 4.87 ns
+   * - hold at the SRAM, address and controls
+     - 10.0 ns − 7.95 ns (longest ``φ``) + 0.275 ns − 0.3 ns − 0.2 ns − 0.4 ns
+     - 1.42 ns
+   * - hold at the SRAM, write data
+     - the same − 0.294 ns (release of the bus)
+     - 1.13 ns
 
 Write data follows its command by two edges and is taken two SRAM edges
-later, so it has the same budget. The pad registers take their reset on a
+later, so it has the same setup. The pad registers take their reset on a
 clock edge, so a reset also changes the pins only at rising edges of
 ``sram_clock``.
 
@@ -197,13 +280,15 @@ Read capture
 
 For a read command on the pads from edge ``n``, the SRAM's output register
 loads the word at the SRAM edge that follows the one which took the command,
-at ``(n + 1) × 10 ns + φ`` plus the clock's clock-to-pad and trace. The word
-reaches the image after ``tKQ`` and the trace back, stays until ``tKQX`` after
-the next SRAM edge, and is captured in the I/O cell on edge ``n + 3``, as in
-the first design. The read latency is therefore unchanged, three edges from
-the pads to the input register and five ``sram_clock`` cycles from the
-engine's command to the checked word in the fabric, because the data window
-moved 2.5 ns earlier and not by a period.
+at ``(n + 1) × 10 ns + φ`` plus the forwarded clock's clock-to-pad and trace.
+The word reaches the image after ``tKQ`` and the trace back, stays until
+``tKQX`` after the next SRAM edge, and is captured in the I/O cell on edge
+``n + 3``. The read latency is therefore three edges from the pads to the
+input register and five ``sram_clock`` cycles from the engine's command to the
+checked word in the fabric. The clock-to-pad here is the ODDRX1F, its route
+and the output buffer, 2.575 ns to 2.609 ns, and ``tS`` and ``tH`` are those
+of the IREG in the table of the input registers. Launch and capture registers
+share the clock network, so its insertion cancels.
 
 .. list-table::
    :header-rows: 1
@@ -212,20 +297,19 @@ moved 2.5 ns earlier and not by a period.
      - Sum
      - Margin
    * - setup at the input register
-     - 20.0 ns − 7.95 ns (longest ``φ``) − 4.0 ns clock to pad − 1.1 ns trace
-       − 3.0 ns ``tKQ`` − 1.1 ns trace − 0.5 ns
-     - 2.35 ns
+     - 20.0 ns − 7.95 ns (longest ``φ``) − 2.609 ns clock to pad − 1.1 ns
+       trace − 3.0 ns ``tKQ`` − 1.1 ns trace − 1.243 ns
+     - 2.99 ns
    * - hold at the input register
-     - 7.05 ns (shortest ``φ``) + 2.5 ns clock to pad + 0.9 ns trace
-       + 1.3 ns ``tKQX`` + 0.9 ns trace − 10.0 ns − 1.5 ns
-     - 1.15 ns
+     - 7.05 ns (shortest ``φ``) + 2.575 ns clock to pad + 0.9 ns trace
+       + 1.3 ns ``tKQX`` + 0.9 ns trace − 10.0 ns + 0.618 ns
+     - 3.34 ns
 
-The four checks hold for any ``φ`` from 5.9 ns to 9.1 ns, so the 7.5 ns
-nominal sits in the middle of the window and the delay line could be 1.15 ns
-off either way beyond the spread assumed. The two hold checks are the limits,
-the one at the SRAM on the late side and the read capture on the early side.
-Changing DEL_VALUE by 10 steps moves ``φ`` by 0.25 ns, should the real parts
-need it.
+The checks hold for any ``φ`` from 4.16 ns to 8.63 ns. The limits are the
+write data's hold at the SRAM on the late side and the read capture's hold on
+the early side. The nominal 7.5 ns sits 1.13 ns inside the late end, and the
+centre of the window is 6.4 ns (56 steps). Changing DEL_VALUE by 10 steps
+moves ``φ`` by 0.25 ns, should the real parts need it.
 
 Testbench figures
 ~~~~~~~~~~~~~~~~~
@@ -245,22 +329,21 @@ that a capture on the wrong edge gives a parity error.
      - Value
      - Sum
    * - ``SETUP_PS``
-     - 2,350
-     - 1.4 + 0.3 + 0.2 + 0.45 ns
+     - 2,629
+     - 1.4 + 0.3 + 0.2 + 0.45 + 0.279 ns
    * - ``HOLD_PS``
-     - 1,350
-     - 0.4 + 0.3 + 0.2 + 0.45 ns
+     - 1,369
+     - 0.4 + 0.3 + 0.2 + 0.45 − 0.275 + 0.294 ns
    * - ``READ_VALID_PS``
-     - 10,150
-     - 4.0 + 1.1 + 3.0 + 1.1 + 0.5 + 0.45 ns
+     - 9,502
+     - 0.45 + 2.609 + 1.1 + 3.0 + 1.1 + 1.243 ns
    * - ``READ_HOLD_PS``
-     - 3,650
-     - 2.5 + 0.9 + 1.3 + 0.9 − 1.5 − 0.45 ns
+     - 5,843
+     - 2.575 + 0.9 + 1.3 + 0.9 + 0.618 − 0.45 ns
 
-Each check of the model then has exactly the margin of the tables above.
-With the in-phase clock of the first design, the ``two_ping_basic`` case
-failed with 33,882 model errors, from hold violations at the SRAM pins and
-parity errors in the words read (``runs/bank_controller_readback.md``).
+The model takes the write data's hold for every input, so its address and
+control checks are 0.294 ns stricter than their budget. Every other check has
+exactly the margin of the tables above.
 
 RGMII
 -----
@@ -278,9 +361,10 @@ falling edge until the next rising edge at 8.0 ns. The clock pin's own
 ODDRX1F forwards ``tx_clock`` (D0 = 1, D1 = 0), and its output delay (DELAYG
 with 76 steps) moves it ``D`` = 1.9 ns behind the data, between 1.71 ns and
 2.09 ns with the spread of the delay step. Clock and data leave through the
-same kind of cell on the same clock network, so as with the SRAM their
-clock-to-pad delay and their board trace cancel, and 0.3 ns of pad skew and
-0.2 ns of trace mismatch remain between any data pin and the clock pin.
+same register, route and LVCMOS25 buffer (2.575 ns to 2.609 ns) on the same
+clock network, so as with the SRAM their clock-to-pad delay and their board
+trace cancel, and 0.3 ns of pad skew and 0.2 ns of trace mismatch remain
+between any data pin and the clock pin.
 
 Both edges of the forwarded clock see the same budget, with ``tS`` and
 ``tH`` the PHY's setup and hold:
@@ -306,15 +390,14 @@ forwarded clock and the nibble it takes start at the same edge of
 83 steps keeps both margins positive, so the delay can follow the real parts
 by a few steps either way.
 
-The first design forwarded the clock edge-aligned with the data and left the
-delay to the PHY, 2.0 ns ± 0.5 ns *(assumed)*. The changes then came up to
-0.5 ns either side of the edges, and the PHY's capture window ran from 0.5 ns
-to 3.5 ns after each edge, which left 0.0 ns on each side, and −0.2 ns of hold
-once the duty cycle is counted. A second output of the transmit PLL a quarter
-period late would also centre the clock, but data and clock would then come
-from two PLL outputs on two global networks, so neither their duty cycles nor
-their phase error (±0.1 ns each) would cancel. That leaves −0.1 ns of setup
-at the falling edges, so the delay line on the clock pin was chosen instead.
+With the clock edge-aligned and the PHY's own transmit delay on, 2.0 ns
+± 0.5 ns *(assumed)*, the PHY's capture window would run from 0.5 ns to 3.5 ns
+after each edge, which leaves nothing on either side and −0.2 ns of hold with
+the duty cycle. A second output of the transmit PLL a quarter period late
+would also centre the clock, but data and clock would then come from two PLL
+outputs on two global networks, so neither their duty cycles nor their phase
+error (±0.1 ns each) would cancel, and the falling edges would have −0.1 ns
+of setup. The delay line on the clock pin avoids both.
 
 Receive
 ~~~~~~~
@@ -327,86 +410,87 @@ allows the receive clock a high and a low time of 45 % to 55 % of the period
 (Duty_G in the RGMII v2.0 timing table, as the KSZ8795CLX data sheet
 reprints it in its RGMII timing section). With a 3.6 ns high time the nibble
 of a rising edge is valid at the pads from 0.7 ns to 2.9 ns after that edge
-(``e1`` and ``e2``), and a 3.6 ns low time does the same to the falling
-edge. The clock reaches the IDDRX1F cells 3.0 ns later through the global
-network, and the rising edge takes the nibble that it launched, as Q0.
+(``e1`` and ``e2``), and a 3.6 ns low time does the same to the falling edge.
+The other edge's nibble then lasts 4.4 ns, to 3.7 ns. The clock reaches the
+IDDRX1F cells 3.0 ns later through the global network, and the rising edge
+takes the nibble that it launched, as Q0.
 
-The data window is then 2.2 ns, and the register alone needs ``tS`` + ``tH`` +
-2 ``u`` = 2.2 ns of it before the spread of the delay line is counted, so no
-delay setting closes the budget. The rule of the input registers balances the
-two margins at ``D`` = 3.0 + 0.5 − 1.8 = 1.7 ns (68 steps), where each is
-−0.17 ns. The image keeps 60 steps (1.5 ns), the centre for an exact 50 %
-clock. That setting has 0.05 ns of setup margin at any duty cycle, while its
-hold margin falls from 0.05 ns at 50 % to −0.35 ns at 45 % or 55 % and is
-negative for a high time below 49.4 % or above 50.6 % of the period. We keep
-it for two reasons. The centre moves by half of any change in ``tH`` − ``tS``,
-which the data sheet figures will bring, and at 68 steps the setup margin is
-negative at every duty cycle, so the top-level testbench, whose PHY sends an
-exact 50 % clock, would stop on the first received nibble.
+The register's aperture at the pad, ``tS`` + ``tH`` + 2 ``u``, is 0.75 ns of
+the 2.2 ns window. The rule of the input registers balances the margins at
+``D`` = 3.0 − 0.955 − 1.8 = 0.245 ns, and the image uses 10 steps (0.25 ns),
+with 0.69 ns of setup and 0.70 ns of hold at the duty limits and 1.10 ns of
+hold with a 50 % clock. The input buffer takes up most of the insertion, so
+the delay line adds little. The setting keeps both margins positive for any
+insertion from 2.31 ns to 3.70 ns.
 
-With the other figures as they stand, the budget closes only if one of these
-holds:
-
-* the register's setup and hold add up to at most 1.66 ns (for example
-  0.33 ns and 1.33 ns, which keep the centre at 68 steps), against the
-  2.0 ns assumed,
-* the PHY's receive clock has high and low times of at least 3.91 ns
-  (48.9 %) with the ±0.5 ns skew,
-* the PHY's skew stays within ±0.33 ns at the RGMII duty limits.
-
-On the board this means a PHY whose data sheet promises a receive window of
-about 2.54 ns per nibble at our pads, which is 2.94 ns at its own pins with
-the present ±0.2 ns of trace mismatch, or 2.64 ns with the traces matched to
-±0.05 ns. RGMII itself promises 2.6 ns at the PHY's pins. A PHY whose receive
-clock skew can be set over MDIO moves the window but does not widen it.
-
-The PHY's receive delay does not help either. With it on, RGMII promises
-1.2 ns of setup and of hold at the PHY (TsetupT and TholdT), a window of
-2.0 ns at the pads, and the rule asks for ``D`` = 3.5 ns, beyond the
-3.175 ns of the delay line, as it did for the plan, which had the delay on.
-A PLL on the receive clock would remove the insertion and the delay line, but
-the window must still hold ``tS`` + ``tH`` + 2 ``u``, which leaves nothing on
-the rising edges, and the PLL's own duty error would move its falling edges
-against the PHY's. The PHY, or the data sheet's register figures, must settle
-this before the pinout is frozen.
+The PHY's receive delay stays off. With it on, RGMII promises 1.2 ns of setup
+and of hold at the PHY (TsetupT and TholdT), around each edge of the delayed
+clock, so the PHY's duty cycle is inside those figures, and the window at the
+pads is 2.0 ns. The rule then asks for 2.05 ns (82 steps), which leaves 0.41 ns
+and 0.42 ns and closes for an insertion from 2.59 ns to 3.42 ns only. The
+delay off has more margin on both sides and almost twice the tolerance to the
+insertion, and its short delay line contributes 0.025 ns of spread against
+0.2 ns. A PHY strapped with its delay on while the image keeps 10 steps fails
+hold by 1.2 ns, so the strap must be checked on the board.
 
 Link
 ----
 
 The front end forwards its 125 MHz clock centred in the 4 ns bit of each
-lane. The LLC PLL runs at zero phase against the pin, so its feedback removes
-the clock insertion (``I`` = 0, within the ±0.1 ns of the clock spread).
-Lane-to-clock skew of ±0.5 ns leaves the bit valid at the pads from 1.5 ns
-before to 1.5 ns after each clock edge. We take that skew to include the
-front end's own duty error, counted from its rising edges. The PLL locks only
-the rising edges, and ``link_clock`` comes from the same VCO and output
-divider as ``tx_clock``, so its falling edges carry the same ±0.2 ns of duty
-error (``d``) against the bits they take. The rule of the input registers
-gives ``D`` = 0.5 ns for both edges, which is 20 steps, with 0.35 ns on each
-side at the rising edges and 0.15 ns at the falling edges. Any setting from
-14 to 25 steps keeps all four margins positive. Without a delay line the
-falling edges would have 0.7 ns of setup margin and −0.3 ns of hold margin,
-because the register's hold is the longer of its two figures. Lane-to-lane
-skew of whole bits is removed by the deskew on the frame marker.
+lane. Lane-to-clock skew of ±0.5 ns leaves the bit valid at the pads from
+1.5 ns before to 1.5 ns after each clock edge. We take that skew to include
+the front end's own duty error, counted from its rising edges.
+
+The LLC PLL has FEEDBK_PATH CLKOP with CLKFB on ``link_clock``, so it aligns
+the edge at its CLKFB pin with the edge at its CLKI pin. When nextpnr-ecp5
+0.11.1 puts ``link_clock`` on a global network, it leaves CLKFB on the PLL's
+own output, ahead of the DCCA, and routes it through general routing. The
+feedback therefore removes 0.699 ns of fabric routing, not the global
+network. From an edge at the clock pin, the LVDS buffer (0.437 ns) and the
+route to CLKI (0.25 ns) lead to the PLL, CLKOP comes 0.699 ns before the
+feedback edge, and the clock takes 0.15 ns to the DCCA and 1.9 ns through
+the global network. That puts the clock at the registers ``I`` = 2.04 ns
+after its pin, about half a bit.
+
+The rule of the input registers gives ``D`` = 2.04 − 0.541 = 1.5 ns, which is
+60 steps, with 1.00 ns on each side at the rising edges. The PLL locks only
+the rising edges, and ``link_clock`` comes from the same kind of VCO and
+output divider as ``tx_clock``, so its falling edges carry ±0.2 ns of duty
+error (``d``) against the bits they take, which leaves 0.80 ns at the falling
+edges. The setting closes for any ``I`` from 1.24 ns to 2.84 ns. Any setting
+from 25 to 88 steps keeps all four margins positive at the assumed ``I``.
+Without the delay line the hold margin would be −0.35 ns at the rising edges
+and −0.55 ns at the falling ones.
+Lane-to-lane skew of whole bits is removed by the deskew on the frame marker.
+
+A DCCA instantiated in the RTL, with CLKFB on its output, makes nextpnr route
+the feedback through the global network into the PLL's tile, which would
+cancel most of the insertion and bring ``I`` down to about the 0.69 ns of the
+input buffer and CLKI route. The clock plan does not use that yet.
 
 Testbench figures for RGMII and the link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The IDDRX1F model stops the simulation when its D input changes less than
-``SETUP_PS`` + ``CLOCK_UNCERTAINTY_PS`` before, or less than ``HOLD_PS`` +
-``CLOCK_UNCERTAINTY_PS`` after, an edge of its clock, and it reports its
-least margins for rising and falling edges apart. The DELAYG model passes a
-rising change after 0.9 ``D`` and a falling one after 1.1 ``D``. The
-front-end and PHY models put a rising change at the early end of their skew
-window and a falling one at the late end, so every pin meets both corners of
-its budget. The PHY model sends its receive clock 3.0 ns late in place of the
-image's global network.
+The IDDRX1F model carries the register's own figures from the database. It
+stops the simulation when its D input changes less than ``SETUP_PS`` +
+``CLOCK_UNCERTAINTY_PS`` before, or less than ``HOLD_PS`` +
+``CLOCK_UNCERTAINTY_PS`` after, an edge of its clock, and it reports its least
+margins for rising and falling edges apart. The input buffer delay depends on
+the pin's I/O type, so the front-end and PHY models, which know their pins,
+apply it. They put a rising change at the early end of their skew window and
+after the shortest buffer delay, and a falling change at the late end and
+after the longest, so every pin meets both corners of its budget. Each sends
+its clock late by the image's insertion (``CAPTURE_INSERTION_PS``). Only the
+time between data and clock counts at a register, so the models take the
+shortest buffer delay off the clock instead of adding it to every pin. The
+DELAYG model passes a rising change after 0.9 ``D`` and a falling one after
+1.1 ``D``. A register's margins in ``sim.log`` are then those of its budget.
 
-Every clock of the models has an exact duty cycle, so the duty terms of the
-two receive budgets are not made in the cases of CI. The runs of the run
-record made them with local copies of the models, which moved the PHY's
-falling receive edge to 45 % or 55 % of the period, and started each link bit
-taken by a falling edge 0.2 ns late and ended it 0.2 ns early.
+The clocks of the models have an exact duty cycle unless a parameter asks
+otherwise. ``RX_HIGH_PERCENT`` sets the PHY's receive clock high time, and
+``LINK_CLOCK_DUTY_PS`` starts each link bit taken by a falling edge that much
+late and ends it that much early. The cases of CI run at the defaults, so the
+duty terms are made only in the runs of the run record.
 
 On transmit the same DELAYG model makes the rising edges of the forwarded
 clock 1.71 ns late and its falling edges 2.09 ns late. The PHY model flags
@@ -423,37 +507,45 @@ through ``TX_DUTY_PS``.
    * - Model
      - Parameters
    * - IDDRX1F
-     - ``SETUP_PS`` 500, ``HOLD_PS`` 1,500, ``CLOCK_UNCERTAINTY_PS`` 100
+     - ``SETUP_PS`` 305, ``HOLD_PS`` 197, ``CLOCK_UNCERTAINTY_PS`` 100
    * - DELAYG
      - ``STEP_PS`` 25, ``SPREAD_PERCENT`` 10
    * - front-end link
-     - ``LANE_SKEW_PS`` 500
+     - ``LANE_SKEW_PS`` 500, ``CAPTURE_INSERTION_PS`` 2,040,
+       ``PAD_SHORTEST_PS`` and ``PAD_LONGEST_PS`` 487,
+       ``LINK_CLOCK_DUTY_PS`` 0
    * - RGMII PHY, receive
      - ``RX_CLOCK_DELAY_PS`` 0, ``RX_SKEW_PS`` 700 (0.5 + 0.2 ns),
-       ``CAPTURE_INSERTION_PS`` 3,000
+       ``CAPTURE_INSERTION_PS`` 3,000, ``PAD_SHORTEST_PS`` 876,
+       ``PAD_LONGEST_PS`` 926, ``RX_HIGH_PERCENT`` 50
    * - RGMII PHY, transmit
      - ``TX_CLOCK_DELAY_PS`` 0, ``TX_DELAY_TOLERANCE_PS`` 0,
        ``TX_SETUP_PS`` and ``TX_HOLD_PS`` 1,000, ``TX_SKEW_PS`` 500 (0.3 + 0.2 ns),
        ``TX_DUTY_PS`` 200
 
-Over the 13 top-level cases of the run record (``runs/io_capture.md``), the
-least margins seen are 349 ps of setup and 349 ps of hold at the link
-registers on both edges, 50 ps and 49 ps at the RGMII receive registers, and
-210 ps and 210 ps at the PHY's transmit capture. These are the budgets above
-at an exact duty cycle, at most 1 ps less through the rounding of the models'
-edge times. With the link's falling-edge bits shortened, the 13 cases pass
-with 149 ps and 149 ps at the falling edges, and 26 steps fails a falling-edge
-setup check (584 ps against 600 ps) that it passes at an exact duty cycle. At
-60 steps, a PHY clock at 45 % fails a rising-edge hold check and one at 55 % a
-falling-edge hold check, each at 1,250 ps against 1,600 ps. At 68 steps, an
-exact 50 % clock fails a setup check (430 ps against 600 ps) and a 45 % clock
-a hold check (1,430 ps against 1,600 ps). The link without its delay line
-fails the first hold check (1.5 ns against 1.6 ns), and the RGMII receive with
-the PHY's delay on and no delay line fails a setup check (0.3 ns against
-0.6 ns). On transmit, a PHY strapped with its delay on fails the check (a
-change 1.91 ns after a clock edge, inside the window from 0 to 4.2 ns), and so
-does the edge-aligned clock of the first design (a change at the clock edge,
-inside the window from −1.5 ns to 1.7 ns).
+Over the 39 top-level cases of the run record (``runs/io_capture.md``), the
+least margins at an exact duty cycle are 997 ps of setup and 999 ps of hold
+at the link registers on both edges, 694 ps and 1,103 ps at the RGMII receive
+registers, and 210 ps and 210 ps at the PHY's transmit capture. These are the
+budgets above with a 50 % clock, within the rounding of ``I`` to 2,040 ps and
+of the models' edge times. With the PHY's clock at 45 % or 55 % and the
+link's falling-edge bits shortened, ``two_ping_basic`` passes with 694 ps and
+703 ps at the RGMII duty limits and 797 ps and 799 ps at the link's falling
+edges. The old settings fail their checks. At 60 RGMII steps the data comes
+late enough for a change to follow the edge that should take it (a hold check
+at 276 ps against 297 ps), and at 20 link steps with the shortened bits a
+falling-edge hold check fails at 197 ps against 297 ps. An in-phase SRAM
+clock with its 100 steps fails a setup check at the SRAM. On transmit, a PHY
+strapped with its delay on fails the check (a change 1.91 ns after a clock
+edge, inside the window from 0 to 4.2 ns), and so does an edge-aligned clock
+(a change at the clock edge, inside the window from −1.5 ns to 1.7 ns).
+
+The register model sees the changes at the two ends of each skew window only.
+A setting so far off that the clock edge falls inside a window passes its
+checks and is caught by the frame checks instead, as a PHY with its receive
+delay on and the image at 10 steps is. The DELAYG model is inertial and loses
+a pulse shorter than 1.1 ``D``, so the PHY's receive delay on at 82 steps,
+with the PHY model's ±1.0 ns corners, cannot be simulated.
 
 PPS and board levels
 --------------------
@@ -470,10 +562,12 @@ The flash agent makes the SPI clock from core_clock (SCK high and low for two
 core cycles each) and takes MISO on a fixed core cycle, 25 ns after the SCK
 fall that launched it, without a synchronizer. The SCK path through USRMCLK to
 the clock pin (8 ns, assumed), the flash's clock-to-output time (8 ns,
-assumed) and the MISO input path to the capture register (4 ns, assumed) must
-stay below 25 ns less the register's setup time, which leaves 5 ns. The hold
-side is the next SCK fall, 33.3 ns later, against the flash's output hold.
-MOSI changes on the SCK fall and is taken by the flash on the next rise,
-16.7 ns later, less the skew between the two paths. nextpnr does not time
-these paths, and none of the figures has been checked against a part or a
-board.
+assumed) and the MISO input path to the capture register must stay below
+25 ns less the register's setup time. The MISO path is the LVCMOS33 input
+buffer (0.97 ns at the longest) and 3.18 ns of routing to the capture
+register on the committed seed (``runs/io_capture.md``), so the three take
+20.15 ns and leave 4.85 ns for the setup. The hold side is the next SCK fall, 33.3 ns
+later, against the flash's output hold. MOSI changes on the SCK fall and is
+taken by the flash on the next rise, 16.7 ns later, less the skew between the
+two paths. nextpnr does not time these paths, and none of the figures has
+been checked against a part or a board.

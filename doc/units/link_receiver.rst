@@ -10,12 +10,13 @@ domain, so a dropped ping never delivers a bad sample. The ports are those of
 Lanes
 -----
 
-Each lane pad passes a DELAYG input delay of 20 steps (0.5 ns) and then an
+Each lane pad passes a DELAYG input delay of 60 steps (1.5 ns) and then an
 IDDRX1F clocked by link_clock, which gives two bits per clock with Q0 first on
-the wire. The link PLL puts the clock edge in the middle of the bit at the pin,
-and the input register needs more hold than setup, so the delay moves the
-sampling point to the middle of what the register can use. The I/O timing
-description derives the setting and its margins. A code group ends every five clocks
+the wire. The front end puts its clock edge in the middle of the bit at the
+pin, but link_clock reaches the registers about 2 ns later, because nextpnr
+routes the link PLL's feedback ahead of the global network, so the delay moves
+each bit back under the edge. The I/O timing description derives the setting
+and its margins. A code group ends every five clocks
 at one of ten bit positions. Every clock we check both possible group ends for
 K28.5 in either disparity, and a comma anywhere but at the current boundary
 moves the boundary to it. Because K28.5 is sent between all frames, a lane
@@ -207,8 +208,10 @@ and the decoder test on a decoder with one wrong table entry. The receiver
 without the new-number rule starts ping 010D again at the wrapped index 0 and
 fails from event 38,552 on. With the lane delay at 0 steps
 (``-DLANE_DELAY_STEPS=0``) the IDDRX1F model stops the run at the first hold
-check, 1.5 ns against 1.6 ns. With 20 steps every register shows 350 ps of
-setup margin and 350 ps of hold margin, as the budget has it
+check, 1.5 ns against 1.6 ns, with the register figures of that time. The
+unit test drives a centred clock without the clock insertion, so it keeps
+20 steps, where every register now shows 545 ps of setup margin and 1,653 ps
+of hold margin. The top-level cases check the built 60 steps
 (``runs/io_capture.md``).
 
 ``unit-link-receiver-icarus`` runs the same receiver test four-state in

@@ -53,12 +53,10 @@ module host_port (
 
     // The PHY's receive delay is strapped off, so data and clock leave it
     // together, and the clock reaches the registers about 3 ns later through
-    // the global network. A delay of 60 steps (1.5 ns) on every pin puts the
-    // sampling point in the middle of the nibble of a 50 % clock. At the RGMII
-    // duty limits no setting closes on the assumed register figures (68 steps
-    // balances them at -0.17 ns), so the value waits for the PHY and the data
-    // sheet's figures.
-    localparam integer RECEIVE_DELAY_STEPS = 60;
+    // the global network. The data pins' own input buffers take up most of
+    // that, and 10 more steps (0.25 ns) centre the nibble at RGMII's duty
+    // limits.
+    localparam integer RECEIVE_DELAY_STEPS = 10;
 
     genvar pin;
     generate

@@ -8,7 +8,7 @@
 `default_nettype none
 module link_receiver #(
     // delay of each lane before its IDDRX1F, in steps of the input delay line
-    parameter integer INPUT_DELAY_STEPS = 20
+    parameter integer INPUT_DELAY_STEPS = 60
 ) (
     input  wire        link_clock,
     input  wire        link_reset,
@@ -35,9 +35,10 @@ module link_receiver #(
     output wire        link_heartbeat
 );
     // DDR capture in the I/O cells
-    // The link PLL puts the clock edge in the middle of the bit at the pin, and
-    // the register's hold is longer than its setup, so each lane is delayed by
-    // half their difference to centre the sampling point.
+    // nextpnr routes the link PLL's feedback from its output, ahead of the
+    // global buffer, so link_clock reaches these registers about 2 ns after its
+    // pin, half a bit late. Each lane is delayed to put its bit back under the
+    // clock edge.
     wire [3:0] delayed_data, early_bits, late_bits;
 
     genvar lane;

@@ -6,6 +6,10 @@
 // Each lane change is moved within the lane-to-clock skew of the I/O timing
 // budget: a rising change to the early end of the window and a falling one to
 // the late end, so the image's input registers are checked at both corners.
+// The pins are shown as the image's registers see them. A lane reaches them
+// after its input buffer, a rising change after the buffer's shortest delay
+// and a falling one after its longest, and the clock after the image's clock
+// insertion, which the link PLL's feedback does not remove.
 // stop() freezes the clock and the lanes while the front end's frame timer
 // runs on, so the frames that fall in a stop are lost.
 `timescale 1ps/1ps
@@ -13,6 +17,9 @@
 module front_end_link_model #(
     parameter longint BIT_PS = 4000,
     parameter longint LANE_SKEW_PS = 500,
+    parameter longint CAPTURE_INSERTION_PS = 2040,
+    parameter longint PAD_SHORTEST_PS = 487,
+    parameter longint PAD_LONGEST_PS = 487,
     // The image's link_clock falling edge may sit this far from the middle of
     // its period. The bits it takes start this much later and end this much
     // earlier, so both corners of the falling capture are met in one run.
@@ -262,14 +269,37 @@ module front_end_link_model #(
     // The serializer sets the lanes at the early end of each skew window. A
     // rising change reaches the pins there and a falling one at the late
     // end, through a delayed update that is started only when a lane falls.
+    // Only the time between lane and clock counts at the registers, so every
+    // lane keeps the buffer's shortest delay and the clock loses it.
     logic [3:0] lanes;
     logic [3:0] pins = 4'h0;
 
     assign data = pins;
 
+    localparam longint FALL_LATE_PS = 2 * LANE_SKEW_PS + PAD_LONGEST_PS - PAD_SHORTEST_PS;
+    localparam longint CLOCK_LATE_PS = CAPTURE_INSERTION_PS - PAD_SHORTEST_PS;
+
+    initial
+        if (CLOCK_LATE_PS < 0 || FALL_LATE_PS >= BIT_PS - 2 * LINK_CLOCK_DUTY_PS)
+            $fatal(1, "link: insertion, buffer delays or skew outside what the model can show");
+
     task automatic fall_late(input logic [3:0] value);
-        #(2 * LANE_SKEW_PS);
+        #(FALL_LATE_PS);
         pins = value;
+    endtask
+
+    task automatic clock_late(input logic level);
+        #(CLOCK_LATE_PS);
+        clock = level;
+    endtask
+
+    // The level is a task argument, because a forked call's arguments are
+    // read only when the new process first runs, after the serializer has
+    // moved on to the next bit.
+    task automatic clock_edge(input logic level);
+        fork
+            clock_late(level);
+        join_none
     endtask
 
     // Serializer and forwarded clock. Lane k sends bit n - skew(k) at the
@@ -331,7 +361,7 @@ module front_end_link_model #(
                 target = ((edge_fixed + period / 2) >> 16) + time_shift;
                 if (target > $time) #(target - $time);
             end
-            clock = (bit_index % 2 == 0);
+            clock_edge(bit_index % 2 == 0);
 
             edge_fixed = edge_fixed + period;
             bit_index = bit_index + 1;

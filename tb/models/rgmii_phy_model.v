@@ -8,11 +8,12 @@
 // receive delay is strapped off, so it launches data with its clock edges.
 // Each data change is moved within the PHY's clock-to-data skew and the trace
 // mismatch, a rising change to the early end and a falling one to the late
-// end, and the clock leaves the model late by the image's global clock
-// insertion, so that the image's IDDRX1F models see clock and data as its
-// registers do, at both corners. The transmit pins are checked against the
-// PHY's capture at the clock edges on its pins, with its transmit delay
-// strapped off. All these figures are the I/O timing budget's.
+// end. The data then takes the image's input buffer delay, shortest for a
+// rising change and longest for a falling one, and the clock the image's
+// global clock insertion, so that the image's IDDRX1F models see clock and
+// data as its registers do, at both corners. The transmit pins are checked
+// against the PHY's capture at the clock edges on its pins, with its transmit
+// delay strapped off. All these figures are the I/O timing budget's.
 `timescale 1ps/1ps
 
 module rgmii_phy_model #(
@@ -22,6 +23,8 @@ module rgmii_phy_model #(
     parameter integer RX_HIGH_PERCENT = 50,
     parameter longint RX_SKEW_PS = 700,
     parameter longint CAPTURE_INSERTION_PS = 3000,
+    parameter longint PAD_SHORTEST_PS = 876,
+    parameter longint PAD_LONGEST_PS = 926,
     parameter longint TX_CLOCK_DELAY_PS = 0,
     parameter longint TX_DELAY_TOLERANCE_PS = 0,
     parameter longint TX_SETUP_PS = 1000,
@@ -259,15 +262,19 @@ module rgmii_phy_model #(
     // receive path into the image
     // The loop sets the pins and the clock at the early end of each skew
     // window. A rising pin reaches the image there, a falling pin at the
-    // late end, and the clock its delay later. Both late changes are forked
-    // updates, which cost Verilator less than delayed continuous
-    // assignments, and no pulse here is shorter than its delay.
+    // late end, and the clock its delay later. Only the time between pin and
+    // clock counts at the registers, so every pin keeps the buffer's shortest
+    // delay and the clock loses it. Both late changes are forked updates,
+    // which cost Verilator less than delayed continuous assignments, and no
+    // pulse here is shorter than its delay.
     logic [4:0] pins_early = 5'd0;
     logic [4:0] pins_out = 5'd0;
     logic       clock_early;
     logic       clock_out = 1'b0;
 
-    localparam longint CLOCK_LATE_PS = RX_SKEW_PS + RX_CLOCK_DELAY_PS + CAPTURE_INSERTION_PS;
+    localparam longint CLOCK_LATE_PS = RX_SKEW_PS + RX_CLOCK_DELAY_PS + CAPTURE_INSERTION_PS
+                                       - PAD_SHORTEST_PS;
+    localparam longint PINS_LATE_PS = 2 * RX_SKEW_PS + PAD_LONGEST_PS - PAD_SHORTEST_PS;
 
     assign {rx_control, rx_data} = pins_out;
     assign rx_clock = clock_out;
@@ -277,11 +284,11 @@ module rgmii_phy_model #(
 
     // A falling pin must reach the image before the next nibble starts.
     initial
-        if (2 * RX_SKEW_PS >= SHORT_HALF_PS - SHORT_HALF_PS / 100)
-            $fatal(1, "phy: receive skew of %0d ps is too wide for the model", RX_SKEW_PS);
+        if (PINS_LATE_PS >= SHORT_HALF_PS - SHORT_HALF_PS / 100 || CLOCK_LATE_PS < 0)
+            $fatal(1, "phy: receive skew, buffer delays or insertion outside what the model can show");
 
     task automatic pins_late(input logic [4:0] pins);
-        #(2 * RX_SKEW_PS);
+        #(PINS_LATE_PS);
         pins_out = pins;
     endtask
 

@@ -6,18 +6,19 @@
 //
 // Every edge of SCLK checks that D has not changed within the register's
 // setup and hold, each widened by the uncertainty of the clock's arrival.
-// The figures are the register's own from the I/O timing budget, referred to
-// D and SCLK as they reach the cell. Duty-cycle errors belong to the clocks
-// and are left to the models that drive the pins. A violation stops the
-// simulation, and the margins are kept apart for rising and falling edges,
-// whose budgets differ.
+// The figures are the register's own at speed grade 8 from the Project
+// Trellis timing database, referred to D and SCLK as they reach the cell.
+// The input buffer's delay, which depends on the pin's I/O type, and the
+// duty-cycle errors of the clocks are left to the models that drive the
+// pins. A violation stops the simulation, and the margins are kept apart for
+// rising and falling edges, whose budgets differ.
 `timescale 1ps/1ps
 
 module IDDRX1F #(
     parameter GSR = "ENABLED",
     // simulation only
-    parameter integer SETUP_PS = 500,
-    parameter integer HOLD_PS = 1500,
+    parameter integer SETUP_PS = 305,
+    parameter integer HOLD_PS = 197,
     parameter integer CLOCK_UNCERTAINTY_PS = 100
 ) (
     input  wire D,

@@ -187,18 +187,27 @@ module link_selftest;
         end
     end
 
-    // The forwarded clock must sit in the middle of lane 0's bits, give or
-    // take the model's lane-to-clock skew.
+    // The forwarded clock, less the model's clock insertion, must sit in
+    // the middle of lane 0's bits, give or take the lane-to-clock skew. The
+    // insertion can put the edge after the next bit's early change, so the
+    // change before that one is kept as well.
     longint lane0_change = 0;
+    longint lane0_before = 0;
     integer clock_checks = 0;
     wire    lane0 = lanes[0];
-    always @(posedge lane0 or negedge lane0) lane0_change = $time;
-    always @(forwarded_clock) begin
-        if (!front_end.stopped && lane0_change > 0 && $time - lane0_change < 4000) begin
+    always @(posedge lane0 or negedge lane0) begin
+        lane0_before = lane0_change;
+        lane0_change = $time;
+    end
+    always @(forwarded_clock) begin : centre_check
+        longint edge_time;
+        longint since;
+        edge_time = $time - front_end.CLOCK_LATE_PS;
+        since = edge_time - (lane0_change <= edge_time ? lane0_change : lane0_before);
+        if (!front_end.stopped && lane0_before > 0 && since < 4000) begin
             clock_checks = clock_checks + 1;
-            if ($time - lane0_change < 1900 - front_end.LANE_SKEW_PS ||
-                $time - lane0_change > 2100 + front_end.LANE_SKEW_PS)
-                fail($sformatf("clock edge %0d ps after a lane 0 change", $time - lane0_change));
+            if (since < 1900 - front_end.LANE_SKEW_PS || since > 2100 + front_end.LANE_SKEW_PS)
+                fail($sformatf("clock edge %0d ps after a lane 0 change", since));
         end
     end
 

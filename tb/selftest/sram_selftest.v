@@ -106,7 +106,7 @@ module sram_selftest;
 
         // The read word of step i is checked 1.5 ns after the edge that
         // ends step i + 1, inside the model's read window. Controls are set
-        // 2 ns after an edge, clear of the model's hold, and write data 4 ns
+        // 2 ns after an edge, clear of the model's hold, and write data 6.5 ns
         // after it, once the read word before it has left the bus. A read
         // placed in step i is therefore checked in step i + 2, and the data
         // of a write placed in step i is driven in step i + 2. +write_early
@@ -132,7 +132,7 @@ module sram_selftest;
             address = step_address[step];
             byte_write_n = step_bytes[step];
             drive = 1'b0;
-            #2000;
+            #4500;
             drive = write_due[step];
             drive_value = write_due[step] ? write_data[step] : 36'h0;
         end

@@ -71,7 +71,7 @@ changes, and were not repeated.
 | MAC array out of context at 160 MHz in its floorplan | met | 198.0 and 199.6 MHz | `runs/ooc_units.md` |
 | Every unit out of context a third above its clock | met | see the record | `runs/ooc_units.md` |
 | Report within 2 ms of the last bottom-window sample | met | 497 µs at most over all 39 cases, 771 µs bound | `runs/verification.md`, specification |
-| External interface budgets close on their assumed figures | **not met** for RGMII receive | SRAM 1.15 ns, link 0.15 ns, RGMII transmit 0.21 ns, RGMII receive −0.17 ns at the RGMII duty limits | `runs/io_capture.md`, `runs/bank_controller_readback.md` |
+| External interface budgets close on their marked figures | met | SRAM 1.13 ns, link 0.80 ns, RGMII transmit 0.21 ns, RGMII receive 0.69 ns at the RGMII duty limits | `runs/io_capture.md` |
 | Pins 175 of 205 | met | 172 balls | `doc/pins.rst` |
 | Every SRAM and RGMII signal registered in its I/O cell | met | 141 of 141 pads | `runs/pnr_full_chip.md`, run 8 |
 | Smoke test on the synthesized netlist | met on an earlier tree | `two_ping_basic` bit for bit at commit 18d2e4d | `runs/netlist_smoke.md` |
@@ -100,16 +100,19 @@ here once.
    the packet engine's register bus issue path, so the committed seed is 2,
    which meets every clock, with seeds 3 and 4 meeting them too (run 8). A registered "more words to
    issue" flag is the fix and is not made yet.
-2. **RGMII receive budget.** At RGMII's duty limits (45 % to 55 %) and the
-   assumed IDDRX1F setup and hold (0.5 and 1.5 ns), no delay setting closes:
-   68 steps balances it at −0.17 ns, and the image keeps 60 steps, which
-   leaves 0.05 ns with a 50 % clock. It closes if the register's setup and
-   hold add to 1.66 ns or less, or the PHY keeps its clock within 48.9 % to
-   51.1 %. The data sheet's figures were not found (`runs/io_capture.md`). The
-   PHY's receive and transmit delays must be strapped off.
-3. **Every interface figure is assumed.** The SRAM, link, RGMII and SPI
-   budgets rest on marked assumed figures, and the DELAYG step is assumed at
-   25 ps ± 10 %. None has been checked on a board.
+2. **Link clock insertion.** nextpnr routes the link PLL's feedback from its
+   output, ahead of the global buffer, so link_clock reaches its I/O
+   registers about 2.04 ns after its pin, and the 60-step lane delay rests on
+   the assumed global network delay (1.9 ns). The link and RGMII receive
+   budgets close together for 1.21 to 2.60 ns of it. A DCCA in the RTL with
+   CLKFB on its output would cancel most of it, which needs the clock plan
+   and its check (`runs/io_capture.md`). The PHY's receive and transmit
+   delays must be strapped off.
+3. **Every interface figure is unmeasured.** The ECP5 register and buffer
+   figures come from the Project Trellis timing database (one corner for the
+   registers), the board, PHY, SRAM and clock insertion figures are assumed,
+   and the DELAYG step is assumed at 25 ps ± 10 %. None has been checked on a
+   board.
 4. **Hold is checked within each clock only.** nextpnr-ecp5 0.11.1 checks hold
    on every register input against its own clock and prints a section only
    when a path fails. It gives the global clock network no delay or skew,

@@ -1,4 +1,4 @@
-# RGMII and link capture, RGMII transmit clock, receive clock duty cycle, stale sample 0, core reset request
+# RGMII and link capture, RGMII transmit clock, receive clock duty cycle, stale sample 0, core reset request, device figures and link clock insertion
 
 The RGMII receive capture had about 0 ns of setup margin and the link capture
 0 ns of hold margin on the assumed figures of the I/O timing description. A
@@ -221,3 +221,183 @@ error is only added to the check's window and never made. The self-tests of
 commit 7428475 instantiate IDDRX1F without a delay line and forward their
 transmit clock without one, so they fail with the models of this record
 until their stand-ins gain both.
+
+## Device figures and the link clock insertion
+
+### Cause
+
+The RGMII receive budget did not close at RGMII's duty limits, −0.17 ns on
+each side at best, because the IDDRX1F figures it assumed (0.5 ns of setup and
+1.5 ns of hold at the pad) took 2.0 ns of the 2.2 ns window. Those figures
+were guesses. The Project Trellis ECP5 timing database, which nextpnr-ecp5
+times with, gives the register 305 ps of setup and 197 ps of hold to its clock
+at speed grade 8, and the input buffers their own delays (826 to 876 ps in
+LVCMOS25, 437 ps in LVDS). Referred to the pad, with the 50 ps routed arc into
+the IOLOGIC, the RGMII registers need 1.231 ns of setup and −0.679 ns of hold,
+an aperture of 0.55 ns.
+
+The link budget had `I` = 0, because the link PLL's feedback was taken to
+remove the clock insertion. In the routed design it does not. When nextpnr
+promotes `link_clock` to a global network, it moves every user of the net
+behind the new DCCA except the PLL's own CLKFB, which stays on the PLL output
+and is routed through fabric (`ROUTING` of net `link_clock` in `routed.json`):
+
+```
+X2/Y94/JF0      X2/Y95/0_-1_JCLKOP_PLL->0_-1_JF0
+X3/Y94/H02E0001 X2/Y94/0_0_JF0->1_0_H02E0001
+X3/Y94/V00T0000 X3/Y94/0_0_H02E0001->0_0_V00T0000
+X3/Y94/JCLK0    X3/Y94/0_0_V00T0000->0_0_JCLK0
+X2/Y94/JCLKFB3  X2/Y95/1_-1_JCLK0->0_-1_JCLKFB3
+```
+
+The routed delays give that arc 699 ps, the arc from CLKOP to the DCCA
+150 ps and every global arc 0 ps. The PLL therefore removes 0.7 ns of fabric
+routing, not the global network, and the clock reaches the link's registers
+0.437 + 0.25 − 0.699 + 0.15 + 1.9 = 2.04 ns after its pin, where 1.9 ns is
+what the assumed 3.0 ns RGMII insertion leaves for the global network after
+the RGMII clock's buffer and its route to the DCCA. With the database figures
+the old 20 steps leave 0.10 ns of hold at the link's rising edges and
+−0.10 ns at its falling edges.
+
+### Fix
+
+The I/O timing description now takes every ECP5 register and buffer figure
+from the database, marked *(database)*, and the arcs in and next to the I/O
+cells from the route, marked *(routed)*. The board, PHY, SRAM, insertion,
+duty and delay step figures stay assumed. Every input budget was worked again
+with the pad-referred `tS` and `tH` and the ranges of `I` over which each
+setting closes.
+
+| Setting | Before | After | Reason |
+|---|---|---|---|
+| link lane delay (`INPUT_DELAY_STEPS`) | 20 | 60 | centres the bit for `I` = 2.04 ns |
+| RGMII receive delay (`RECEIVE_DELAY_STEPS`) | 60 | 10 | the input buffer takes most of the insertion |
+| PHY receive delay strap | off | off | 0.69 ns against 0.41 ns, and twice the tolerance to `I` |
+| SRAM clock delay (`CLOCK_DELAY_STEPS`) | 100 | 100 | the SRAM budget closes at every DEL_VALUE |
+| transmit clock delay | 76 | 76 | clock and data share register and buffer, unchanged budget |
+
+| File | Change |
+|---|---|
+| `tb/primitives/IDDRX1F.v` | `SETUP_PS` 305 and `HOLD_PS` 197, the database's figures at D and SCLK |
+| `tb/models/front_end_link_model.v` | `CAPTURE_INSERTION_PS` 2,040 and `PAD_SHORTEST_PS`, `PAD_LONGEST_PS` 487: the clock is sent 1,553 ps late by a forked update, and the lanes keep their timing |
+| `tb/models/rgmii_phy_model.v` | `PAD_SHORTEST_PS` 876 and `PAD_LONGEST_PS` 926: the clock loses 876 ps, a falling pin comes 50 ps later |
+| `tb/models/sync_sram_model.v` | `SETUP_PS` 2,629, `HOLD_PS` 1,369, `READ_VALID_PS` 9,502, `READ_HOLD_PS` 5,843 |
+
+The input buffer delay depends on the pin's I/O type, which the IDDRX1F model
+cannot know without a simulation parameter in the RTL or a `defparam` into
+the image, which the netlist run would not find. The board models know their
+pins, so they apply it, and the register model keeps the database's own
+figures. No negative hold then reaches the register model, which samples D
+at the clock edge as the register does. A register's margins in `sim.log`
+are still those of its pad-referred budget.
+
+The first version of the front-end change forked the late clock update with
+`bit_index % 2 == 0` as its argument. Verilator reads a forked call's
+argument only when the new process first runs, after the serializer had
+counted on to the next bit, so `link_clock` came out inverted. Every frame
+still decoded, because the comma alignment finds either bit order, and only
+the duty run showed it, with the shortened bits reported at the rising edges.
+The level now goes through a task argument, as in the PHY model.
+
+### Runs
+
+Every run used a copy of the working tree in a build folder of its own.
+The place and route and the single runs of `two_ping_basic` ran on commit
+5f05fc9 with this record's files, each single run in its own copy with the
+edit named. `sim-ci`, the unit and self-tests, lint and the clock check ran
+on fa72c87 with the same files, after that commit had changed the SRAM pads'
+reset logic.
+
+| Run | Command or edit | Result |
+|---|---|---|
+| every top-level case | `make -f tb/sim.mk sim-ci SIM_JOBS=6` | 39 passed, 0 failed, 12 min 24 s, 9,286 core cycles a second on average |
+| PHY clock at 45 %, link falling-edge bits 0.2 ns short | `RX_HIGH_PERCENT(45)`, `LINK_CLOCK_DUTY_PS(200)` in `tb_top.v` | passed; RGMII rising edges 694 and 703 ps, falling 694 and 1,503 ps; link falling edges 797 and 799 ps, rising 1,197 and 1,199 ps |
+| the same at 55 % | `RX_HIGH_PERCENT(55)` | passed; RGMII falling edges 694 and 703 ps, rising 694 and 1,503 ps; link as above |
+| RGMII receive at the old 60 steps | `RECEIVE_DELAY_STEPS = 60` | `IDDRX1F tb_top.dut.host.receive_pad[0].capture.violation: ERROR hold of D at a rising edge is 276 ps, the budget needs 297 ps`. The data comes 0.68 ns late, so its change lands just after the edge that should take it |
+| link at the old 20 steps, falling-edge bits short | `INPUT_DELAY_STEPS = 20`, `LINK_CLOCK_DUTY_PS(200)` | `IDDRX1F tb_top.dut.link.capture[1].pad_register.violation: ERROR hold of D at a falling edge is 197 ps, the budget needs 297 ps` |
+| link at 20 steps, exact duty cycle | `INPUT_DELAY_STEPS = 20` | passed, 2,097 ps of setup and 99 ps of hold margin, as the budget without `d` |
+| SRAM clock forwarded in phase, 100 steps | `.D0(1'b1), .D1(1'b0)` on `clock_forward` | `sram_a: ERROR setup violated on a control input`, 33,135 errors |
+| PHY receive delay on, 82 steps | `RX_CLOCK_DELAY_PS(2000)`, `RX_SKEW_PS(1000)`, `RECEIVE_DELAY_STEPS = 82` | no frame answered. The same binary stopped at 1.4 ms (`+stop_us=1400`) shows 414 and 424 ps at every RGMII register, as the budget. The DELAYG model drops the 1.95 ns low pulses that the PHY model's ±1.0 ns corners leave, because they are shorter than its longest delay (2.255 ns) |
+| the same with `RX_SKEW_PS(800)` | | passed, 614 and 624 ps |
+| PHY receive delay on, 10 steps | `RX_CLOCK_DELAY_PS(2000)`, `RX_SKEW_PS(1000)` | no frame answered, and no register check fails: the edge falls inside the skew window, where the model's changes sit at its ends |
+| model guards | Icarus, front end with `CAPTURE_INSERTION_PS(100)`, PHY with `PAD_LONGEST_PS(4000)` | `link: insertion, buffer delays or skew outside what the model can show` and `phy: receive skew, buffer delays or insertion outside what the model can show`; at 2,040 ps and 3,400 ps no stop |
+| link receiver unit test | `make -f tb/unit/link_receiver/unit.mk unit-link-receiver` | 55,326 of 55,326 events, margins 545 and 1,653 ps at 20 steps with its own centred stimulus |
+| model self-tests | `make -f tb/sim.mk tb-selftest` | 35 passed, 2 failed: `link` (`clock edge 53 ps after a lane 0 change`, its check wants the forwarded clock in the middle of the bit at the model's pins) and `sram` (`data bus driven by both sides`, it drives write data 4 ns after an edge, inside the new read window) |
+| self-tests with both adjusted in a scratch copy | insertion taken off the clock in `link_selftest.v`, write data at 6.5 ns in `sram_selftest.v` | 37 passed, 0 failed; the adjusted link check stops on a clock 800 ps later than the model's insertion (`clock edge 3300 ps after a lane 0 change`) |
+| lint and clock plan | `make lint`, `python3 flow/clock_check.py` | no warning; `3 PLLs, 3 LPF frequencies and 5 clocks agree with the clock plan` |
+| full place and route, committed seed 2 | `make pnr` | every clock met, 0 hold violations, 141 of 141 SRAM and RGMII pads registered in their I/O cells, every crossing within its bound, 15 min 57 s |
+| feedback trial, four link lanes and the link PLL alone | yosys and nextpnr on a small design, once as the image has it and once with a DCCA in the RTL and CLKFB on its output | the first routes CLKFB through fabric with 699 ps; the second from the global network (`X3/Y94/G_HPBX0000 -> JCLK0 -> JCLKFB3 -> CLKFB`), reported as 0 ps |
+
+Least margins over the 39 cases, from the IDDRX1F and PHY models, at an
+exact duty cycle:
+
+| Registers | Setup | Hold |
+|---|---|---|
+| link, rising and falling edges, 156 register runs each | 997 ps | 999 ps |
+| RGMII receive, rising edges, 156 register runs | 694 ps | 1,103 ps |
+| RGMII receive, falling edges, 195 register runs | 694 ps | 1,103 ps |
+| PHY transmit capture, 39 runs | 210 ps | 210 ps |
+
+The budgets give 0.995 and 1.003 ns at the link and 0.694 and 1.104 ns at
+the RGMII registers with a 50 % clock. The models round `I` to 2,040 ps and
+their edge times to whole picoseconds.
+
+From the route:
+
+```
+Info: Max frequency for clock                   '$glbnet$link_clock': 182.05 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rx_clock$TRELLIS_IO_IN': 143.35 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clock': 129.55 MHz (PASS at 120.00 MHz)
+```
+
+The configuration holds `DELAY.DEL_VALUE 0111100` (60) in the four link
+IOLOGIC cells, `0001010` (10) in the five RGMII receive cells, `1100100`
+(100) with `DELAY.OUTDEL ENABLED` in the two SRAM clock cells and `1001100`
+(76) in the transmit clock cell. The routed delays give 50 ps from every PIO
+to its IOLOGIC, 100 ps from every IOLOGIC output and 50 ps from every
+tristate output to its PIO, 250 ps from the link and RGMII clock pads to the
+link PLL's CLKI and to the RGMII DCCA, 699 ps for the link PLL's feedback
+(696 ps for the other two PLLs), 0 ps on every global arc, and 3.18 ns from
+the MISO pad to its capture flop.
+
+Budget margins, setup and hold:
+
+| Budget | Before | After |
+|---|---|---|
+| link, rising edges | 0.35 ns, 0.35 ns (20 steps, `I` = 0) | 1.00 ns, 1.00 ns (60 steps, `I` = 2.04 ns) |
+| link, falling edges | 0.15 ns, 0.15 ns | 0.80 ns, 0.80 ns |
+| link at 20 steps with the database figures and `I` = 2.04 ns | | 1.89 ns, −0.10 ns at the falling edges |
+| RGMII receive at the duty limits | 0.05 ns, −0.35 ns (60 steps), −0.17 ns each at 68 steps | 0.69 ns, 0.70 ns (10 steps) |
+| RGMII receive at 60 steps with the database figures | | −0.68 ns, 1.83 ns |
+| RGMII receive, PHY delay on | no setting, 3.5 ns asked | 0.41 ns, 0.42 ns (82 steps, not built) |
+| SRAM pins, address and controls | 5.15 ns, 1.15 ns | 4.87 ns, 1.42 ns |
+| SRAM pins, write data | 5.15 ns, 1.15 ns | 4.87 ns, 1.13 ns |
+| SRAM read capture | 2.35 ns, 1.15 ns | 2.99 ns, 3.34 ns |
+| RGMII transmit | 0.21 ns, 0.21 ns | 0.21 ns, 0.21 ns |
+
+For comparison, the speed grade 6 figures of the same database give, at the
+built settings, 0.60 ns and 0.86 ns at the link's falling edges, 0.47 ns and
+0.73 ns at the RGMII duty limits, 1.07 ns of write data hold at the SRAM and
+2.32 ns and 3.77 ns at the read capture.
+
+### Not checked
+
+No figure was measured on a device or a board. The database gives one corner
+for each register arc and a range for each buffer, and its IDDRX1F entry
+gives setup and hold at the rising edge only, which the budgets apply to
+both edges. The global network delay (1.9 ns, from the assumed 3.0 ns RGMII
+insertion) is in both input budgets, which close together for 1.21 ns to
+2.60 ns of it. The DELAYG step stays assumed, and nextpnr writes no DEL_MODE
+preset. A DCCA in the RTL with CLKFB on its output would remove most of the
+link's insertion, as the trial routed it, but it needs the clock plan, its
+check and a DCCA model, and was not built into the image. The register
+models check the ends of each skew window only, so a setting whose edge falls
+inside the window is caught by the frame checks, not by the register model.
+The DELAYG model is inertial, like the delayed assignment it replaced, and
+drops a pulse shorter than 1.1 `D`, so the PHY's receive delay on at 82
+steps could not be simulated with the ±1.0 ns corners. The link receiver
+unit test still drives a centred clock at 20 steps, and the bank controller
+unit test's SRAM model keeps the old four figures. The `link` and `sram`
+model self-tests fail until their checks take the new figures, as in the
+scratch copy above. The flash MISO routing is that of the committed seed
+only. The duty runs used `two_ping_basic` alone.
