@@ -409,6 +409,11 @@ module packet_engine (
     reg [1:0]  header_step;
     reg [6:0]  issue_count;
     reg [6:0]  done_count;
+
+    // Both counts are compared with the word count as they change, and the results are
+    // kept in issue_more and done_all, so the bus register enables start from flip-flops.
+    reg        issue_more, done_all;
+
     reg [1:0]  data_age;
     reg        data_request, data_valid;
     reg        data_last_request, data_last;
@@ -617,6 +622,8 @@ module packet_engine (
             header_step    <= 2'd0;
             issue_count    <= 7'd0;
             done_count     <= 7'd0;
+            issue_more     <= 1'b0;
+            done_all       <= 1'b0;
             status         <= 8'd0;
             start_pulse    <= 1'b0;
             send_answer    <= 1'b0;
@@ -694,6 +701,8 @@ module packet_engine (
                     header_step  <= 2'd0;
                     issue_count  <= 7'd0;
                     done_count   <= 7'd0;
+                    issue_more   <= word_count[6:0] != 7'd0;
+                    done_all     <= word_count[6:0] == 7'd0;
                     bus_busy     <= 1'b0;
                     fetch_total  <= 9'd0;
                     region_value <= first_address[1:0];
@@ -775,32 +784,35 @@ module packet_engine (
                 // only after the register file has answered.
                 EXEC_WRITE: begin
                     data_age <= (data_age == 2'd2) ? 2'd2 : data_age + 2'd1;
-                    if (!bus_busy && issue_count != word_count[6:0] && data_age == 2'd2) begin
+                    if (!bus_busy && issue_more && data_age == 2'd2) begin
                         bus_write   <= 1'b1;
                         bus_address <= first_address + {9'd0, issue_count};
                         bus_data    <= buffer_word;
                         bus_busy    <= 1'b1;
                         issue_count <= issue_count + 7'd1;
+                        issue_more  <= issue_count + 7'd1 != word_count[6:0];
                         read_index  <= read_index + 8'd1;
                         data_age    <= 2'd0;
                     end
                     if (captured_done) begin
                         bus_busy   <= 1'b0;
                         done_count <= done_count + 7'd1;
+                        done_all   <= done_count + 7'd1 == word_count[6:0];
                         if (status == 8'd0)
                             status <= {5'd0, captured_status};
                     end
-                    if (done_count == word_count[6:0])
+                    if (done_all)
                         state <= FINISH;
                 end
 
                 // a word whose access failed reads 0, and the first failure is the status
                 EXEC_READ: begin
-                    if (!bus_busy && issue_count != word_count[6:0]) begin
+                    if (!bus_busy && issue_more) begin
                         bus_read    <= 1'b1;
                         bus_address <= first_address + {9'd0, issue_count};
                         bus_busy    <= 1'b1;
                         issue_count <= issue_count + 7'd1;
+                        issue_more  <= issue_count + 7'd1 != word_count[6:0];
                     end
                     if (captured_done) begin
                         bus_busy      <= 1'b0;
@@ -808,10 +820,11 @@ module packet_engine (
                         store_address <= {reply_entry, 7'd5 + done_count};
                         store_data    <= (captured_status != 3'd0) ? 32'd0 : captured_data;
                         done_count    <= done_count + 7'd1;
+                        done_all      <= done_count + 7'd1 == word_count[6:0];
                         if (status == 8'd0)
                             status <= {5'd0, captured_status};
                     end
-                    if (done_count == word_count[6:0])
+                    if (done_all)
                         state <= FINISH;
                 end
 

@@ -98,8 +98,10 @@ here once.
 
 1. **core_clock on seed 1.** Seed 1 misses 120 MHz by 0.07 ns (119.1 MHz) on
    the packet engine's register bus issue path, so the committed seed is 2,
-   which meets every clock, with seeds 3 and 4 meeting them too (run 8). A registered "more words to
-   issue" flag is the fix and is not made yet.
+   which meets every clock, with seeds 3 and 4 meeting them too (run 8). The
+   packet engine now keeps its word-count compares in flip-flops, which takes
+   the bus enables from 8 LUT levels to 4 (`runs/ooc_units.md`), and the full
+   route has not been repeated on it.
 2. **Link clock insertion.** nextpnr routes the link PLL's feedback from its
    output, ahead of the global buffer, so link_clock reaches its I/O
    registers about 2.04 ns after its pin, and the 60-step lane delay rests on

@@ -45,3 +45,73 @@ stamper's age counter (seed 1, 4.6 ns) and the write timer's increment
 seed 1. The register file's decode was registered after its row above was
 measured (run 8 of `runs/pnr_full_chip.md`), and it was not timed out of
 context again.
+
+## Packet engine: word-count compares kept in registers
+
+Seed 1 of run 8 in `runs/pnr_full_chip.md` missed core_clock by 0.07 ns on
+the packet engine's register bus issue. Its log gives the path from a bit of
+`header[14]` (the command's word count) through 8 LUT levels to the clock
+enable of `bus_data`, 8.40 ns with 1.84 ns of logic. We added up the routed
+arc delays of that run (read back with `flow/route_delays.py`, with the
+log's 0.40 ns clock to Q and 0.18 ns a LUT) for every register input of the
+engine. The sum gives the log's 8.40 ns for the reported path, and it shows
+that the same compare reached three groups of enables. No other path ending
+in the engine came within 1 ns of the first.
+
+| Endpoint on seed 1 of run 8 | Delay | LUT levels |
+|---|---|---|
+| `bus_data` clock enable | 8.40 ns | 8 |
+| `read_index` clock enable | 8.12 ns | 8 |
+| `bus_address` clock enable | 6.86 ns | 7 |
+| next engine path, `pick_payload` from the solver | 7.34 ns | 5 |
+
+In EXEC_WRITE and EXEC_READ the compare `issue_count != word_count[6:0]`
+decided whether another word goes out, and `done_count == word_count[6:0]`
+decided when the command ends. Both results now sit in flip-flops,
+`issue_more` and `done_all`. DECIDE loads them from the word count, and each
+is updated in the cycle its count moves, with the count's next value, so it
+always equals the old compare. The issue enables now depend only on the
+state, `bus_busy`, `data_age` and `issue_more`. The readback prefetch issue
+(`fetch_issue`) has the same form, but it tests a counter of its own against
+zero and its worst input on seed 1 was 5.19 ns, so it was left alone.
+
+Both versions were timed with `flow/ooc.sh packet_engine 160 OUT - rtl/host/packet_engine.v`
+on seeds 1 and 2, and the whole image was synthesized with `flow/synth.ys`
+to count the LUT levels in front of the bus enables. The out-of-context
+delays of the `bus_data` enable are the same sum over a second routing of
+each seed with `--post-route flow/route_delays.py`, which gave the same
+maximum frequency.
+
+| Packet engine | Before | After |
+|---|---|---|
+| core_clock out of context, seed 1 | 178.5 MHz | 184.4 MHz |
+| core_clock out of context, seed 2 | 170.7 MHz | 181.7 MHz |
+| LUT4, FF, CCU2C out of context | 2,766, 2,380, 463 | 2,747, 2,382, 470 |
+| `bus_data` enable out of context, seed 1 and 2 | 5.12 and 5.41 ns | 3.85 and 3.42 ns |
+| LUT levels to the `bus_data` enable, whole image | 8 | 4 |
+| LUT levels to the `bus_address` enable, whole image | 7 | 3 |
+| LUT levels to the `read_index` enable, whole image | 8 | 6 |
+| LUT4 and FF of the whole image after synthesis | 19,462, 21,654 | 19,466, 21,656 |
+
+The bus path was not the worst out-of-context path before the change. That
+was the prefetch address (`fetch_next`) at 5.60 ns on seed 1 and the header
+word pick (`pick_header`) at 5.86 ns on seed 2, so part of the gain comes
+from a different placement. After the change the worst path on both seeds is
+a block RAM output into its fabric register (5.42 and 5.51 ns), of which
+4.26 ns is the RAM's clock to output.
+
+The register bus keeps its cycles. `unit-host-port` passes on both versions
+with the same latencies (a write of 64 words in 3.78 µs, a read of 64 words
+in 4.31 µs). A copy of each version that logs every bus access, answer and
+finish with its time gave identical logs in the unit testbench (284
+accesses) and in `two_ping_basic`, `phy_management` and
+`flash_interrupted_config` (325 accesses). The changed copy also checked in
+every cycle of EXEC_WRITE and EXEC_READ that both flags equal the old
+compares. A copy whose flag ran one word too far failed the unit test,
+differed from the first log at its sixth line and broke the flag check. All
+39 top-level cases (`sim-ci`) gave the same `observed.txt` on both versions,
+38 passing and `readback_sram_reset` failing as listed. These runs were on
+the working tree at commit 28bb21f.
+
+The full place and route was not repeated, so seed 1's core_clock figure
+with this change is not known yet.
