@@ -60,12 +60,20 @@ module bank_pads #(
     end
 
     // reads on the pads, newest first
+    // A pad register that also fed the fabric could not sit in its I/O cell,
+    // so the read on the pads is registered again from the command.
+    reg       read_on_pads;
     reg [2:0] read_history;
 
-    initial read_history = 3'd0;
+    initial begin
+        read_on_pads = 1'b0;
+        read_history = 3'd0;
+    end
 
-    always @(posedge sram_clock)
-        read_history <= {read_history[1:0], !chip_enable_n_q && write_enable_n_q};
+    always @(posedge sram_clock) begin
+        read_on_pads <= !reset && command_valid && !command_write;
+        read_history <= {read_history[1:0], read_on_pads};
+    end
 
     // The pad reset is synchronous, so an SRAM pin never changes between
     // two clock edges, also when a reset begins. Output enable stays on
@@ -76,7 +84,7 @@ module bank_pads #(
             address_q         <= 20'd0;
             chip_enable_n_q   <= 1'b1;
             write_enable_n_q  <= 1'b1;
-            output_enable_n_q <= !(!chip_enable_n_q && write_enable_n_q) && read_history == 3'd0;
+            output_enable_n_q <= !read_on_pads && read_history == 3'd0;
         end else begin
             address_q         <= command_address;
             chip_enable_n_q   <= !command_valid;

@@ -161,3 +161,11 @@ and the data bus is released as before.
 
 The case is no longer a listed miss. The full set of cases was run again
 with the integrated tree (`runs/verification.md`).
+
+The first form of the change read the history from the chip enable and
+write enable pad registers. Those registers then fed fabric logic as well,
+so they no longer fitted their I/O cells, and `make pack` stopped on their
+`syn_useioff` attribute. The history now takes the read from the command, a
+register of its own with the same value on every edge. On a copy of commit
+bf4b693 with that form, `make pack` passed and `readback_sram_reset` (18 of
+18) and `domain_reset_sram` (15 of 15) passed without a model error.
