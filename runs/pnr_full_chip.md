@@ -317,3 +317,27 @@ and every part passes on seeds 1 and 2 (flash MISO 3.18 ns against
 The image uses 30,186 LUT4 and carry halves, 21,392 flip-flops, 120 EBR,
 104 MULT18X18D, 165 I/O, 76 IOLOGIC and 59 SIOLOGIC cells on seed 2.
 `runs/placement.png` is seed 2 of this run.
+
+## Run 9: packet engine flags and SRAM output enable, seeds 1 to 4
+
+The packet engine now keeps its word-count compares in two flip-flops, and
+the SRAM pads keep output enable on through a reset for the reads still in
+the SRAM's pipeline. The tree of commit ac003b5 was synthesized once and
+routed on seeds 1 to 4 side by side with `make pnr-seeds` (23 minutes in
+all, on a machine shared with simulations). Every seed met every clock.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clock | 120 | 122.8 | 125.1 | 122.2 | 124.2 |
+| sram_clock | 100 | 135.5 | 123.5 | 140.1 | 145.0 |
+| link_clock | 125 | 177.6 | 178.6 | 177.8 | 178.6 |
+| tx_clock | 125 | 174.5 | 163.2 | 162.7 | 171.9 |
+| rx_clock | 125 | 142.2 | 149.1 | 143.9 | 154.8 |
+
+Seed 1, which missed core_clock by 0.07 ns in run 8 on the packet engine's
+bus enable, now meets it with 0.14 ns to spare. Its worst core path is in
+the sequencer's hold logic. Seed 2 fell from 129.6 MHz to 125.1 MHz with the
+same placement seed, because the netlist changed. On every seed all 141 SRAM
+and RGMII pads kept their registers in the I/O cells, nextpnr's hold analysis
+listed 0 violations in 5 clocks, and `flow/crossings.py` found every crossing
+within its bound. The image uses 30,238 LUT4 and carry halves.
