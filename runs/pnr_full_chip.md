@@ -335,8 +335,10 @@ all, on a machine shared with simulations). Every seed met every clock.
 | rx_clock | 125 | 142.2 | 149.1 | 143.9 | 154.8 |
 
 Seed 1, which missed core_clock by 0.07 ns in run 8 on the packet engine's
-bus enable, now meets it with 0.14 ns to spare. Its worst core path is in
-the sequencer's hold logic. Seed 2 fell from 129.6 MHz to 125.1 MHz with the
+bus enable, now meets it with 0.19 ns to spare. Its worst core path runs from the
+register file's sub-address through LUTs named after the sequencer's hold
+compare to an address input of the flash agent's buffer RAM (1.86 ns of
+logic, 6.29 ns of routing). Seed 2 fell from 129.6 MHz to 125.1 MHz with the
 same placement seed, because the netlist changed. On every seed all 141 SRAM
 and RGMII pads kept their registers in the I/O cells, nextpnr's hold analysis
 listed 0 violations in 5 clocks, and `flow/crossings.py` found every crossing
