@@ -26,7 +26,7 @@ Clocks
      - ``tx_pll`` CLKOP
    * - ``link_clock``
      - 125 MHz
-     - ``link_pll`` CLKOP
+     - ``link_pll`` CLKOP through ``link_clock_buffer``
    * - ``rx_clock``
      - 125 MHz
      - input ``rgmii_rx_clock``
@@ -69,12 +69,14 @@ PLL output from these settings, so the LPF constrains only the inputs.
      - CLKI_DIV
      - CLKFB_DIV
      - FEEDBK_PATH
+     - CLKFB
      - PFD
      - VCO
    * - ``core_pll``
      - ``oscillator_clock``
      - 5
      - 24
+     - CLKOP
      - CLKOP
      - 5 MHz
      - 600 MHz
@@ -83,6 +85,7 @@ PLL output from these settings, so the LPF constrains only the inputs.
      - 1
      - 5
      - CLKOP
+     - CLKOP
      - 25 MHz
      - 625 MHz
    * - ``link_pll``
@@ -90,6 +93,7 @@ PLL output from these settings, so the LPF constrains only the inputs.
      - 1
      - 1
      - CLKOP
+     - CLKOP through ``link_clock_buffer``
      - 125 MHz
      - 625 MHz
 
@@ -139,6 +143,37 @@ clock in the data eye. A shift is added in steps of one VCO cycle in CPHASE
 and an eighth of one in FPHASE, so one CPHASE step moves an output by
 360°/DIV (72° for a divider of 5).
 
+A PLL aligns the edge at its CLKFB pin with the edge at its CLKI pin, so
+whatever lies between CLKOP and CLKFB is taken out of the clock's delay
+behind the PLL. nextpnr puts a PLL output on a global network by adding a
+DCCA behind it, but it leaves CLKFB on the output itself and routes it through
+fabric (699 ps, ``runs/io_capture.md``). The SRAM and RGMII transmit budgets
+do not depend on that, because their clock and data leave on the same clock
+network. The link registers take data that the front end centres on its
+forwarded clock, so ``link_pll`` drives ``link_clock`` through a DCCA of its
+own, ``link_clock_buffer``, and takes CLKFB from the buffer's output. nextpnr
+then routes the feedback from the global network into the PLL, and the buffer
+and the network fall inside the loop. The external interface timing
+description (section Link) takes the clock at the link registers to be about
+0.69 ns behind the clock pin, the input buffer and the route to CLKI, where it
+was about 2.04 ns. FEEDBK_PATH stays CLKOP, the output whose divider closes
+the loop. nextpnr derives the clock constraints from it, which it cannot do
+for USERCLOCK, and the PLL's configuration bits are the same for both.
+
+.. list-table:: Global buffers
+   :header-rows: 1
+
+   * - Buffer
+     - Input
+     - Clock
+   * - ``link_clock_buffer``
+     - ``link_pll`` CLKOP
+     - ``link_clock``
+
+Every global buffer in the RTL is listed here with its CE tied high. The
+buffers that nextpnr adds for the other clocks are not in the RTL and not
+listed.
+
 .. list-table:: Settings of every PLL
    :header-rows: 1
 
@@ -170,8 +205,9 @@ and an eighth of one in FPHASE, so one CPHASE step moves an output by
      - 2
 
 ``flow/clock_check.py`` runs in ``make test`` and compares these tables with
-the LPF and with every EHXPLLL in the RTL: each ``FREQUENCY`` line and clock
-ball, each divider, phase, enable and feedback setting, the
+the LPF and with every EHXPLLL and DCCA in the RTL: each ``FREQUENCY`` line
+and clock ball, each divider, phase, enable and feedback setting, the net on
+each CLKFB and each buffer's input, output and enable, the
 ``FREQUENCY_PIN`` attributes and the output frequencies derived from the
 dividers. Any difference, or a line it cannot parse, fails the check.
 

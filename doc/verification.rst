@@ -122,6 +122,8 @@ without pings only runs its actions.
      - ``random`` power-up contents, or ``parity``, random with good parity
    * - ``measure``
      - what a full-length run records, for the reader
+   * - ``plusargs``
+     - simulator plusargs for this case alone, for example ``+phy_rx_high_ps=3240``
 
 An action is anchored to a trigger of its phase (``"at": {"trigger": k,
 "offset_us": t}``), to a boot or a readback start in a phase without pings,

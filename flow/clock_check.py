@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock plan against the LPF's frequency constraints and every EHXPLLL of the RTL
+# Clock plan against the LPF's frequency constraints and every EHXPLLL and DCCA of the RTL
 import glob
 import os
 import re
@@ -204,6 +204,26 @@ def pll_instances():
     return plls
 
 
+def buffer_instances():
+    buffers = []
+    for path in sorted(glob.glob(os.path.join(ROOT, "rtl", "**", "*.v"), recursive=True)):
+        with open(path) as handle:
+            text = strip_verilog_comments(handle.read())
+        relative = os.path.relpath(path, ROOT)
+        module = re.search(r"\bmodule\s+(\w+)", text)
+        for match in re.finditer(r"\bDCCA\b", text):
+            where = f"{relative}:{text.count(chr(10), 0, match.start()) + 1}"
+            instance_match = re.match(r"\s*(\w+)\s*\(", text[match.end():])
+            if not instance_match:
+                problem(f"{where}: unparsed DCCA instance")
+                continue
+            ports_open = match.end() + instance_match.end() - 1
+            ports = connections(text[ports_open + 1:closing(text, ports_open)], where)
+            buffers.append({"name": instance_match.group(1), "where": where, "module": module.group(1),
+                            "ports": ports})
+    return buffers
+
+
 def top_net(module, net):
     """The net that an instance of module connects to its port net, or net itself"""
     for path in sorted(glob.glob(os.path.join(ROOT, "rtl", "**", "*.v"), recursive=True)):
@@ -220,7 +240,7 @@ def top_net(module, net):
 def main():
     plan = os.path.relpath(os.path.join(ROOT, "doc", "clocks_resets.rst"))
     tables = plan_tables(plan)
-    needed = ["Clocks", "Clock inputs", "PLLs", "PLL outputs", "Settings of every PLL"]
+    needed = ["Clocks", "Clock inputs", "PLLs", "PLL outputs", "Global buffers", "Settings of every PLL"]
     for title in needed:
         if not tables.get(title):
             problem(f"{plan}: no table '{title}'")
@@ -253,6 +273,33 @@ def main():
     clocks = {name(row["Clock"], "Clocks"): row for row in tables["Clocks"]}
     plls = pll_instances()
     found = {pll["name"]: pll for pll in plls}
+
+    # global buffers: each takes one PLL output to one clock, always enabled
+    buffers = {entry["name"]: entry for entry in buffer_instances()}
+    planned_buffers = {name(row["Buffer"], "Global buffers"): row for row in tables["Global buffers"]}
+    for missing in sorted(set(planned_buffers) - set(buffers)):
+        problem(f"{missing}: in the plan, no DCCA of that name in the RTL")
+    buffer_of = {}
+    for label, entry in buffers.items():
+        row = planned_buffers.get(label)
+        if row is None:
+            problem(f"{entry['where']}: DCCA {label} is not in the plan")
+            continue
+        if entry["ports"].get("CE") != "1'b1":
+            problem(f"{label}: CE is {entry['ports'].get('CE')}, the plan keeps every buffer enabled")
+        driver = [(pll["name"], output) for pll in plls for output in OUTPUTS
+                  if pll["module"] == entry["module"] and entry["ports"].get("CLKI")
+                  and pll["ports"].get(output, "").strip() == entry["ports"]["CLKI"]]
+        planned_input = re.fullmatch(r"``(\w+)`` (CLKOP|CLKOS|CLKOS2|CLKOS3)", row["Input"])
+        if not planned_input:
+            problem(f"Global buffers {label}: unparsed input '{row['Input']}'")
+        elif driver != [planned_input.groups()]:
+            problem(f"{label}: CLKI from {driver or entry['ports'].get('CLKI')}, plan {row['Input']}")
+        else:
+            buffer_of[planned_input.groups()] = label
+        clock = top_net(entry["module"], entry["ports"].get("CLKO", ""))
+        if clock != name(row["Clock"], f"Global buffers {label}"):
+            problem(f"{label}: CLKO drives {clock}, plan {row['Clock']}")
     for missing in sorted(set(planned) - set(found)):
         problem(f"{missing}: in the plan, no EHXPLLL of that name in the RTL")
     derived_clocks = {}
@@ -290,18 +337,28 @@ def main():
             for field, value in settings.items():
                 if value != integer(planned_row[field], f"PLL outputs {label} {output}"):
                     problem(f"{label}: {output}_{field} {value}, plan {planned_row[field]}")
-            clock = top_net(pll["module"], connected)
+            buffer = buffer_of.get((label, output))
+            local = buffers[buffer]["ports"].get("CLKO", "") if buffer else connected
+            clock = top_net(pll["module"], local)
             if clock != name(planned_row["Clock"], f"PLL outputs {label} {output}"):
                 problem(f"{label}: {output} drives {clock}, plan {planned_row['Clock']}")
-            dividers[output] = (settings["DIV"], clock, planned_row)
+            dividers[output] = (settings["DIV"], clock, planned_row, buffer, local)
 
         # frequencies from the dividers
         feedback = pll["parameters"].get("FEEDBK_PATH")
         if feedback not in dividers:
             problem(f"{label}: feedback {feedback} is not a planned output")
             continue
-        if top_net(pll["module"], pll["ports"].get("CLKFB", "")) != dividers[feedback][1]:
-            problem(f"{label}: CLKFB is not the {feedback} clock")
+        planned_clkfb = row.get("CLKFB", "")
+        planned_feedback = re.fullmatch(r"(CLKOP|CLKOS|CLKOS2|CLKOS3)(?: through ``(\w+)``)?", planned_clkfb)
+        if not planned_feedback or planned_feedback.group(1) != row["FEEDBK_PATH"]:
+            problem(f"PLLs {label}: CLKFB '{planned_clkfb}' is not the FEEDBK_PATH output, alone or through a buffer")
+        elif planned_feedback.group(2) != dividers[feedback][3]:
+            reached = f"through {dividers[feedback][3]}" if dividers[feedback][3] else "directly"
+            problem(f"{label}: {feedback} reaches its clock {reached}, plan CLKFB {planned_clkfb}")
+        elif pll["ports"].get("CLKFB", "").strip() != dividers[feedback][4]:
+            problem(f"{label}: CLKFB on {pll['ports'].get('CLKFB')}, plan {planned_clkfb} "
+                    f"({dividers[feedback][4]})")
         if input_frequency is None or not pll["parameters"].get("CLKI_DIV") \
                 or not pll["parameters"].get("CLKFB_DIV") or not dividers[feedback][0]:
             problem(f"{label}: frequencies cannot be derived")
@@ -319,9 +376,10 @@ def main():
         pin_frequency = attributes.pop("FREQUENCY_PIN_CLKI", None)
         if pin_frequency is None or not same(float(pin_frequency), input_frequency):
             problem(f"{label}: FREQUENCY_PIN_CLKI {pin_frequency}, input {input_frequency:g} MHz")
-        for output, (divider, clock, planned_row) in dividers.items():
+        for output, (divider, clock, planned_row, buffer, _) in dividers.items():
             frequency = vco / divider
-            derived_clocks[clock] = (frequency, f"``{label}`` {output}")
+            through = f" through ``{buffer}``" if buffer else ""
+            derived_clocks[clock] = (frequency, f"``{label}`` {output}{through}")
             if not same(frequency, megahertz(planned_row["Frequency"], f"PLL outputs {label} {output}")):
                 problem(f"{label}: {output} runs at {frequency:g} MHz, plan {planned_row['Frequency']}")
             pin_frequency = attributes.pop(f"FREQUENCY_PIN_{output}", None)
@@ -359,16 +417,17 @@ def main():
 
     if not plls:
         problem("no EHXPLLL found in rtl/")
-    return report(len(plls), len(frequencies), len(clocks))
+    return report(len(plls), len(buffers), len(frequencies), len(clocks))
 
 
-def report(pll_count=0, frequency_count=0, clock_count=0):
+def report(pll_count=0, buffer_count=0, frequency_count=0, clock_count=0):
     for text in problems:
         print(f"clock_check: {text}")
     if problems:
         print(f"clock_check: FAILED, {len(problems)} differences")
         return 1
-    print(f"clock_check: {pll_count} PLLs, {frequency_count} LPF frequencies and {clock_count} clocks "
+    print(f"clock_check: {pll_count} PLLs, {buffer_count} global buffers, {frequency_count} LPF frequencies "
+          f"and {clock_count} clocks "
           "agree with the clock plan")
     return 0
 

@@ -191,7 +191,8 @@ def load(path):
              "changes", "pps", "motion", "echo", "trims", "faults", "extra_frames",
              "link_stops", "domain_resets", "flag_clears", "session_checks",
              "retry_table_checks", "sram_fill", "setup", "actions", "end", "phases", "flash",
-             "stale_sample_zero", "echo_scale", "zero_cells", "bottom_walk", "measure"}
+             "stale_sample_zero", "echo_scale", "zero_cells", "bottom_walk", "measure",
+             "plusargs"}
     unknown = set(source) - known
     if unknown:
         raise ValueError(f"{path}: unknown keys {sorted(unknown)}")

@@ -57,12 +57,20 @@ $(BUILD)/cases/%/script.txt: tests/cases/%.json $(wildcard model/*.py)
 	python3 -m model.stimulus $< $(BUILD)/cases/$*
 
 # One case with a wall-clock limit. The run fails on any testbench error or
-# time-out, and the model check then compares every report.
+# time-out, and the model check then compares every report. A case may add
+# plusargs of its own (its "plusargs" list), so one build serves every case.
+CASE_PLUSARGS := import json, sys; words = json.load(open(sys.argv[1])).get("plusargs", []); \
+    sys.exit("plusargs must be a list of single words starting with +") \
+    if not all(isinstance(w, str) and w.startswith("+") and w.split() == [w] for w in words) \
+    else print(" ".join(words))
+
 sim-case-%: $(SIM_BIN) $(BUILD)/cases/%/script.txt
 	@folder=$(BUILD)/cases/$*; rm -f $$folder/observed.txt $$folder/result; \
+	case_args=$$(python3 -c '$(CASE_PLUSARGS)' $$folder/case.json) \
+	    || { echo "sim $*: FAIL, plusargs of the case"; echo fail > $$folder/result; exit 1; }; \
 	start=$$(date +%s.%N); \
 	timeout -k 10 $(SIM_TIMEOUT) $(SIM_BIN) +case=$$folder +verilator+seed+$(SIM_SEED) \
-	    +verilator+rand+reset+2 +sram_seed=$(SIM_SEED) $(SIM_ARGS) \
+	    +verilator+rand+reset+2 +sram_seed=$(SIM_SEED) $(SIM_ARGS) $$case_args \
 	    $(if $(filter 1,$(SIM_COVERAGE)),+verilator+coverage+file+$$folder/coverage.dat) \
 	    > $$folder/sim.log 2>&1 \
 	    || { status=$$?; tail -25 $$folder/sim.log; \

@@ -53,10 +53,10 @@ module host_port (
 
     // The PHY's receive delay is strapped off, so data and clock leave it
     // together, and the clock reaches the registers about 3 ns later through
-    // the global network. The data pins' own input buffers take up most of
-    // that, and 10 more steps (0.25 ns) centre the nibble at RGMII's duty
-    // limits.
-    localparam integer RECEIVE_DELAY_STEPS = 10;
+    // the global network. The data pins' own input buffers and routes take up
+    // most of that, and 13 more steps (0.325 ns) centre the nibble for the
+    // shortest clock high or low time that RGMII allows (3.24 ns).
+    localparam integer RECEIVE_DELAY_STEPS = 13;
 
     genvar pin;
     generate
@@ -150,13 +150,22 @@ module host_port (
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TRANSMIT_CLOCK_DELAY_STEPS)) clock_delay (
         .A(tx_clock_launched), .Z(rgmii_tx_clock));
 
-    ODDRX1F control_pad (.SCLK(tx_clock), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(rgmii_tx_control));
+    // Control and data pass a delay line of zero steps, so that they carry
+    // the same fixed delay of the cell as the clock and only the 76 steps
+    // stay between them.
+    wire [4:0] tx_launched;
+
+    ODDRX1F control_pad (.SCLK(tx_clock), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(tx_launched[4]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) control_delay (
+        .A(tx_launched[4]), .Z(rgmii_tx_control));
 
     generate
         for (pin = 0; pin < 4; pin = pin + 1) begin : transmit_pad
             ODDRX1F drive (
                 .SCLK(tx_clock), .RST(1'b0),
-                .D0(tx_byte[pin]), .D1(tx_byte[pin + 4]), .Q(rgmii_tx_data[pin]));
+                .D0(tx_byte[pin]), .D1(tx_byte[pin + 4]), .Q(tx_launched[pin]));
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+                .A(tx_launched[pin]), .Z(rgmii_tx_data[pin]));
         end
     endgenerate
 

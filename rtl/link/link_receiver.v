@@ -8,7 +8,7 @@
 `default_nettype none
 module link_receiver #(
     // delay of each lane before its IDDRX1F, in steps of the input delay line
-    parameter integer INPUT_DELAY_STEPS = 60
+    parameter integer INPUT_DELAY_STEPS = 6
 ) (
     input  wire        link_clock,
     input  wire        link_reset,

@@ -73,8 +73,15 @@ module clock_reset (
         .LOCK(tx_lock));
     /* verilator lint_on PINMISSING */
 
+    wire link_pll_output;
+
     // Link clock from the forwarded clock. The front end centres its clock in
-    // the data eye, so the PLL keeps zero phase against the pin.
+    // the data eye, so the PLL keeps zero phase against the pin. CLKFB is taken
+    // behind the global buffer, so nextpnr routes it from the global network and
+    // the loop takes in the buffer and the network. A buffer that nextpnr adds
+    // itself leaves CLKFB on CLKOP, routed through fabric. FEEDBK_PATH stays
+    // CLKOP because nextpnr derives the clock's constraint only from a named
+    // output, and USERCLOCK would set the same bits.
     (* FREQUENCY_PIN_CLKI = "125" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
@@ -87,12 +94,14 @@ module clock_reset (
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
     ) link_pll (
         .RST(1'b0), .STDBY(1'b0), .CLKI(link_forwarded_clock), .CLKFB(link_clock),
-        .CLKOP(link_clock),
+        .CLKOP(link_pll_output),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
         .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
         .LOCK(link_lock));
     /* verilator lint_on PINMISSING */
+
+    DCCA link_clock_buffer (.CLKI(link_pll_output), .CE(1'b1), .CLKO(link_clock));
 
     // core resets
     // The request counter runs on the lock reset only, because the reset it

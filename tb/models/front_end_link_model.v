@@ -9,7 +9,7 @@
 // The pins are shown as the image's registers see them. A lane reaches them
 // after its input buffer, a rising change after the buffer's shortest delay
 // and a falling one after its longest, and the clock after the image's clock
-// insertion, which the link PLL's feedback does not remove.
+// insertion, the part of its path that the link PLL's feedback leaves out.
 // stop() freezes the clock and the lanes while the front end's frame timer
 // runs on, so the frames that fall in a stop are lost.
 `timescale 1ps/1ps
@@ -17,7 +17,7 @@
 module front_end_link_model #(
     parameter longint BIT_PS = 4000,
     parameter longint LANE_SKEW_PS = 500,
-    parameter longint CAPTURE_INSERTION_PS = 2040,
+    parameter longint CAPTURE_INSERTION_PS = 687,
     parameter longint PAD_SHORTEST_PS = 487,
     parameter longint PAD_LONGEST_PS = 487,
     // The image's link_clock falling edge may sit this far from the middle of

@@ -4,7 +4,8 @@
 // time-out until its reply arrives. Every frame from the image is checked up
 // to the UDP header, and its payload goes to the observation file.
 //
-// The receive clock runs from the PHY's own drifting oscillator. The PHY's
+// The receive clock runs from the PHY's own drifting oscillator, with its
+// high time set by +phy_rx_high_ps (half the period unless set). The PHY's
 // receive delay is strapped off, so it launches data with its clock edges.
 // Each data change is moved within the PHY's clock-to-data skew and the trace
 // mismatch, a rising change to the early end and a falling one to the late
@@ -13,24 +14,28 @@
 // global clock insertion, so that the image's IDDRX1F models see clock and
 // data as its registers do, at both corners. The transmit pins are checked
 // against the PHY's capture at the clock edges on its pins, with its transmit
-// delay strapped off. All these figures are the I/O timing budget's.
+// delay strapped off, and the transmit clock's high and low times against
+// RGMII's limit. All these figures are the I/O timing budget's.
 `timescale 1ps/1ps
 
 module rgmii_phy_model #(
     parameter longint HALF_PS = 4000,
     parameter longint RX_CLOCK_DELAY_PS = 0,
-    // receive clock high time, in percent of the period (RGMII allows 45 to 55)
-    parameter integer RX_HIGH_PERCENT = 50,
     parameter longint RX_SKEW_PS = 700,
     parameter longint CAPTURE_INSERTION_PS = 3000,
-    parameter longint PAD_SHORTEST_PS = 876,
-    parameter longint PAD_LONGEST_PS = 926,
+    // input buffer and the routes into the register, 826 to 876 ps and 150 ps
+    parameter longint PAD_SHORTEST_PS = 976,
+    parameter longint PAD_LONGEST_PS = 1026,
     parameter longint TX_CLOCK_DELAY_PS = 0,
     parameter longint TX_DELAY_TOLERANCE_PS = 0,
     parameter longint TX_SETUP_PS = 1000,
     parameter longint TX_HOLD_PS = 1000,
     parameter longint TX_SKEW_PS = 500,
     parameter longint TX_DUTY_PS = 200,
+    // RGMII's shortest clock high or low time, and what the simulation does
+    // not make of the difference between rising and falling delays
+    parameter longint TX_CLOCK_PULSE_PS = 3600,
+    parameter longint TX_EDGE_DIFFERENCE_PS = 84,
     parameter integer MAX_FRAMES = 1024,
     parameter integer MAX_BYTES = 1 << 20
 ) (
@@ -51,6 +56,7 @@ module rgmii_phy_model #(
     longint drift_start = 40_000;
     longint link_up_ps = 5_000_000;
     longint reply_timeout_ps = 200_000_000;
+    longint rx_high_ps = 0;
     integer attempts = 5;
     reg     allow_id_gap = 1'b0;
     integer errors = 0;
@@ -110,6 +116,8 @@ module rgmii_phy_model #(
             drift_ppb = value * 1000;
         if ($value$plusargs("reply_timeout_us=%d", value))
             reply_timeout_ps = value * 1_000_000;
+        if ($value$plusargs("phy_rx_high_ps=%d", value))
+            rx_high_ps = value;
         if ($test$plusargs("allow_id_gap"))
             allow_id_gap = 1'b1;
     end
@@ -279,13 +287,20 @@ module rgmii_phy_model #(
     assign {rx_control, rx_data} = pins_out;
     assign rx_clock = clock_out;
 
-    localparam longint SHORT_HALF_PS =
-        2 * HALF_PS * (RX_HIGH_PERCENT < 50 ? RX_HIGH_PERCENT : 100 - RX_HIGH_PERCENT) / 100;
-
     // A falling pin must reach the image before the next nibble starts.
-    initial
-        if (PINS_LATE_PS >= SHORT_HALF_PS - SHORT_HALF_PS / 100 || CLOCK_LATE_PS < 0)
+    initial begin
+        longint high;
+        longint short_half;
+        high = HALF_PS;
+        void'($value$plusargs("phy_rx_high_ps=%d", high));
+        short_half = high < HALF_PS ? high : 2 * HALF_PS - high;
+        if (short_half <= 0)
+            $fatal(1, "phy: receive clock high time %0d ps outside the period", high);
+        if (PINS_LATE_PS >= short_half - short_half / 100 || CLOCK_LATE_PS < 0)
             $fatal(1, "phy: receive skew, buffer delays or insertion outside what the model can show");
+        if (high != HALF_PS)
+            $display("phy: receive clock high for %0d ps of each %0d ps", high, 2 * HALF_PS);
+    end
 
     task automatic pins_late(input logic [4:0] pins);
         #(PINS_LATE_PS);
@@ -368,7 +383,8 @@ module rgmii_phy_model #(
             end
 
             drive_nibble(edge_fixed >> 16, {valid, value[3:0]}, 1'b1);
-            drive_nibble((edge_fixed + 2 * half * RX_HIGH_PERCENT / 100) >> 16, {valid, value[7:4]}, 1'b0);
+            drive_nibble((edge_fixed + (rx_high_ps > 0 ? rx_high_ps * 65536 : half)) >> 16,
+                         {valid, value[7:4]}, 1'b0);
             edge_fixed = edge_fixed + 2 * half;
             cycle = cycle + 1;
         end
@@ -440,11 +456,39 @@ module rgmii_phy_model #(
         end
     endtask
 
+    // The clock's high and low times at the PHY pins. The simulated tx_clock
+    // has an exact duty cycle, and the delay line moves both edges of the
+    // clock together, so the duty error and the difference between rising
+    // and falling delays are added to RGMII's limit instead.
+    localparam longint TX_PULSE_LIMIT = TX_CLOCK_PULSE_PS + TX_DUTY_PS + TX_EDGE_DIFFERENCE_PS;
+
+    longint tx_least_high = -1;
+    longint tx_least_low = -1;
+    integer tx_pulse_errors = 0;
+
+    task automatic tx_pulse(input longint width, input logic high);
+        string level;
+        level = high ? "high" : "low";
+        if (width < TX_PULSE_LIMIT) begin
+            tx_pulse_errors = tx_pulse_errors + 1;
+            errors = errors + 1;
+            if (tx_pulse_errors <= 5)
+                $display("[%0t] phy: ERROR transmit clock %s for %0d ps, less than %0d ps",
+                         $time, level, width, TX_PULSE_LIMIT);
+        end
+        if (high && (tx_least_high < 0 || width < tx_least_high))
+            tx_least_high = width;
+        if (!high && (tx_least_low < 0 || width < tx_least_low))
+            tx_least_low = width;
+    endtask
+
     always @(posedge tx_clock or negedge tx_clock) begin
         if ($time > 0 && (tx_clock_before === 1'b0 || tx_clock_before === 1'b1) &&
             tx_clock === ~tx_clock_before) begin
             if (tx_change_last >= 0 && $time - tx_change_last < 2 * HALF_PS)
                 tx_check(tx_change_last - $time);
+            if (tx_edge_last >= 0)
+                tx_pulse($time - tx_edge_last, tx_clock_before);
             tx_edge_before = tx_edge_last;
             tx_edge_last = $time;
         end
@@ -462,10 +506,14 @@ module rgmii_phy_model #(
     end
 
     // least margins of the run
-    final
+    final begin
         if (tx_least_setup >= 0 && tx_least_hold >= 0)
             $display("phy: transmit capture margins %0d ps of setup and %0d ps of hold at the least, %0d violations",
                      tx_least_setup, tx_least_hold, tx_timing_errors);
+        if (tx_least_high >= 0 && tx_least_low >= 0)
+            $display("phy: transmit clock high for %0d ps and low for %0d ps at the least, limit %0d ps, %0d violations",
+                     tx_least_high, tx_least_low, TX_PULSE_LIMIT, tx_pulse_errors);
+    end
 
     // The rising edge takes the low nibble and the falling edge the high
     // nibble, each after the PHY's transmit delay.

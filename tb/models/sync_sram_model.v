@@ -13,10 +13,10 @@
 
 module sync_sram_model #(
     parameter string NAME = "sram",
-    parameter integer SETUP_PS      = 2629,
-    parameter integer HOLD_PS       = 1369,
-    parameter integer READ_VALID_PS = 9502,
-    parameter integer READ_HOLD_PS  = 5843,
+    parameter integer SETUP_PS      = 3129,
+    parameter integer HOLD_PS       = 1869,
+    parameter integer READ_VALID_PS = 10302,
+    parameter integer READ_HOLD_PS  = 5343,
     // when the outputs leave high impedance, for a read after an idle edge
     parameter integer DRIVE_ON_PS   = READ_HOLD_PS
 ) (

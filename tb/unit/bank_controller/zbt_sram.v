@@ -11,10 +11,10 @@
 module zbt_sram #(
     parameter ADDRESS_BITS = 20,
     // the budget's figures, as in tb/models/sync_sram_model.v
-    parameter integer SETUP_PS      = 2350,
-    parameter integer HOLD_PS       = 1350,
-    parameter integer READ_VALID_PS = 10150,
-    parameter integer READ_HOLD_PS  = 3650
+    parameter integer SETUP_PS      = 3129,
+    parameter integer HOLD_PS       = 1869,
+    parameter integer READ_VALID_PS = 10302,
+    parameter integer READ_HOLD_PS  = 5343
 ) (
     input  wire                    clock,
     input  wire [ADDRESS_BITS-1:0] address,

@@ -71,7 +71,7 @@ changes, and were not repeated.
 | MAC array out of context at 160 MHz in its floorplan | met | 198.0 and 199.6 MHz | `runs/ooc_units.md` |
 | Every unit out of context a third above its clock | met | see the record | `runs/ooc_units.md` |
 | Report within 2 ms of the last bottom-window sample | met | 497 µs at most over all 39 cases, 771 µs bound | `runs/verification.md`, specification |
-| External interface budgets close on their marked figures | met | SRAM 1.13 ns, link 0.80 ns, RGMII transmit 0.21 ns, RGMII receive 0.69 ns at the RGMII duty limits | `runs/io_capture.md` |
+| External interface budgets close on their marked figures | met | SRAM 0.63 ns (write-data hold), link 0.93 ns, RGMII transmit 0.21 ns and 0.11 ns on the clock's high and low times, RGMII receive 0.51 ns at the shortest 3.24 ns half period | `runs/io_capture.md` |
 | Pins 175 of 205 | met | 172 balls | `doc/pins.rst` |
 | Every SRAM and RGMII signal registered in its I/O cell | met | 141 of 141 pads | `runs/pnr_full_chip.md`, run 8 |
 | Smoke test on the synthesized netlist | met on an earlier tree | `two_ping_basic` bit for bit at commit 18d2e4d | `runs/netlist_smoke.md` |
@@ -102,19 +102,20 @@ here once.
    packet engine now keeps its word-count compares in flip-flops, which takes
    the bus enables from 8 LUT levels to 4 (`runs/ooc_units.md`), and the full
    route has not been repeated on it.
-2. **Link clock insertion.** nextpnr routes the link PLL's feedback from its
-   output, ahead of the global buffer, so link_clock reaches its I/O
-   registers about 2.04 ns after its pin, and the 60-step lane delay rests on
-   the assumed global network delay (1.9 ns). The link and RGMII receive
-   budgets close together for 1.21 to 2.60 ns of it. A DCCA in the RTL with
-   CLKFB on its output would cancel most of it, which needs the clock plan
-   and its check (`runs/io_capture.md`). The PHY's receive and transmit
-   delays must be strapped off.
+2. **Clock insertion.** The link PLL's feedback runs through
+   `link_clock_buffer`, so the global network is inside its loop, and only
+   an assumed offset between the lanes' branch and the feedback's branch
+   stays. The RGMII receive clock has no PLL, and its budget closes for 1.39
+   to 2.41 ns of assumed global network delay (`runs/io_capture.md`). The
+   PHY's receive and transmit delays must be strapped off.
 3. **Every interface figure is unmeasured.** The ECP5 register and buffer
    figures come from the Project Trellis timing database (one corner for the
    registers), the board, PHY, SRAM and clock insertion figures are assumed,
-   and the DELAYG step is assumed at 25 ps ± 10 %. None has been checked on a
-   board.
+   and the DELAYG step is assumed at 25 ps ± 10 %. The rise and fall
+   difference and the fixed delay of a delay line, the skew between banks,
+   simultaneous switching and the SRAM's tKQLZ and tKQHZ are assumed too.
+   None has been checked on a board. The transmit margin rests on the
+   assumed ±0.2 ns duty error of `tx_clock`, and reaches 0 at 0.41 ns.
 4. **Hold is checked within each clock only.** nextpnr-ecp5 0.11.1 checks hold
    on every register input against its own clock and prints a section only
    when a path fails. It gives the global clock network no delay or skew,

@@ -1,4 +1,4 @@
-# RGMII and link capture, RGMII transmit clock, receive clock duty cycle, stale sample 0, core reset request, device figures and link clock insertion
+# RGMII and link capture, RGMII transmit clock, receive clock duty cycle, stale sample 0, core reset request, device figures, link clock insertion and link PLL feedback
 
 The RGMII receive capture had about 0 ns of setup margin and the link capture
 0 ns of hold margin on the assumed figures of the I/O timing description. A
@@ -401,3 +401,313 @@ unit test's SRAM model keeps the old four figures. The `link` and `sram`
 model self-tests fail until their checks take the new figures, as in the
 scratch copy above. The flash MISO routing is that of the committed seed
 only. The duty runs used `two_ping_basic` alone.
+
+## Link PLL feedback through the global network
+
+### Cause
+
+The section above left the link budget resting on an assumed global network
+delay. nextpnr-ecp5 promotes a PLL output to a global network by putting a
+DCCA behind it and moving every user of the net behind the buffer except a
+CLKFB, which stays on the PLL's own output. The link PLL's loop therefore
+held 699 ps of fabric routing instead of the buffer and the network, the
+clock reached the link registers `I` = 2.04 ns after its pin with 1.9 ns of
+assumed global network delay in it, and the 60 lane steps closed only for
+`I` from 1.24 ns to 2.84 ns.
+
+### Fix
+
+`clock_reset` now drives `link_clock` through its own DCCA,
+`link_clock_buffer`, and takes the link PLL's CLKFB from the buffer's output.
+nextpnr sees a net that is already global and routes CLKFB from the global
+network into the PLL's tile. The buffer, its 150 ps input route and the
+network are then inside the loop, and `I` is the LVDS buffer and the route to
+CLKI, 0.437 + 0.25 = 0.687 ns, plus `g`, the network's delay to the link
+registers less its delay to CLKFB, which nextpnr gives no figure and the
+budget takes as 0 (assumed). The lane delay is balanced again for that `I`.
+The core and transmit PLLs are unchanged.
+
+FEEDBK_PATH stays CLKOP. In a small design of the link PLL, its buffer and
+four lanes, USERCLOCK made nextpnr print `Unable to determine output
+frequencies for PLL 'pll' with FEEDBK_PATH=USERCLOCK` and time `link_clock`
+at its 12 MHz default. Its configuration text differed from CLKOP's only in
+the enum line, and `ecppack` wrote byte-identical bitstreams for the two. The
+Project Trellis database gives CLKOP, CLKOS to CLKOS3 and USERCLOCK no bits
+and the INT_ settings bits of their own, and the CLKFB input mux selects
+`JCLKFB3` (the neighbouring routing tile's `JCLK0`) in every one of these
+designs.
+
+| Setting or figure | Before | After |
+|---|---|---|
+| CLKFB of `link_pll` | CLKOP, routed through fabric, 699 ps | `link_clock_buffer` output, from the global network, 0 ps in nextpnr |
+| `I` of the link registers | 2.04 ns, 1.9 ns of it assumed | 0.687 ns, `g` = 0 assumed |
+| `INPUT_DELAY_STEPS` | 60 | 6 |
+| link, rising edges, setup and hold | 1.00 ns, 1.00 ns | 1.13 ns, 1.14 ns |
+| link, falling edges | 0.80 ns, 0.80 ns | 0.93 ns, 0.94 ns |
+| link closes for | `I` 1.24 to 2.84 ns | `I` −0.24 to 1.62 ns, `g` −0.93 to 0.93 ns |
+| settings with all four margins positive | 25 to 88 steps | 0 to 39 steps |
+| old 60 steps with the new `I` | | −0.36 ns of setup at the rising edges |
+| RGMII receive, 10 steps | closes for 1.21 to 2.60 ns of global network delay | unchanged |
+| `CAPTURE_INSERTION_PS` of the front-end model | 2,040 | 687 |
+
+| File | Change |
+|---|---|
+| `rtl/top/clock_reset.v` | `link_clock_buffer` DCCA, CLKOP on `link_pll_output`, CLKFB on `link_clock` |
+| `rtl/link/link_receiver.v` | `INPUT_DELAY_STEPS` 6 |
+| `tb/primitives/DCCA.v` | new model, CLKI gated by CE with no process of its own |
+| `tb/models/front_end_link_model.v` | `CAPTURE_INSERTION_PS` 687 |
+| `flow/clock_check.py` | every DCCA against the plan's buffer table, CE tied high, and the CLKFB net of each PLL against the plan's CLKFB column |
+| `doc/clocks_resets.rst` | clock table, CLKFB column, buffer table, link PLL text |
+| `doc/io_timing.rst` | routed and assumed figures, link rows, link section, testbench figures |
+
+### Runs
+
+Every run used an export of the working tree (commit ffad585 with this
+record's files) in a build folder of its own. `rtl/host/packet_engine.v` was
+taken at ffad585, because another change to it was under way. The
+declaration of `link_pll_output` moved three lines up after `sim-ci` and the
+place and route had read the sources, which changes no logic.
+
+| Run | Command or edit | Result |
+|---|---|---|
+| feedback trial | yosys and nextpnr, seed 1, the link PLL, four lanes and one flop, five variants | nextpnr's own buffer: CLKFB 699 ps through fabric; DCCA in the RTL with CLKOP, USERCLOCK or INT_OP: CLKFB from `G_HPBX0000` at 0 ps; DCCA with CLKFB ahead of it: 699 ps again |
+| lint | `make lint` | no warning |
+| clock plan | `make clock-check` | `3 PLLs, 1 global buffers, 3 LPF frequencies and 5 clocks agree with the clock plan` |
+| planted row P008 | `plant_bugs.py apply P008`, then the check | `tx_pll: FREQUENCY_PIN_CLKOP 100, derived 125 MHz`, exit 1 |
+| CLKFB ahead of the buffer | `.CLKFB(link_pll_output)` | `link_pll: CLKFB on link_pll_output, plan CLKOP through ``link_clock_buffer`` (link_clock)`, exit 1 |
+| other bad settings | FEEDBK_PATH INT_OP or USERCLOCK, no buffer, CE on `link_lock`, plan without the buffer | each fails the check, with 3, 3, 5, 1 and 1 differences |
+| link receiver unit test | `make -f tb/unit/link_receiver/unit.mk unit-link-receiver` | 55,326 of 55,326 events, 545 and 1,653 ps at its own 20 steps and centred clock, 35 s |
+| every top-level case | `make -f tb/sim.mk sim-ci SIM_JOBS=6` | 39 passed, 0 failed, 828 s |
+| link falling-edge bits 0.2 ns short | `LINK_CLOCK_DUTY_PS(200)` in `tb_top.v`, `two_ping_basic` | passed; falling edges 929 and 937 ps, rising 1,329 and 1,337 ps |
+| old lane setting | `INPUT_DELAY_STEPS = 60`, `two_ping_basic` | `IDDRX1F tb_top.dut.link.capture[0].pad_register.violation: ERROR setup of D at a falling edge is 49 ps, the budget needs 405 ps` |
+| place and route, seed 2 | `make pnr` | stopped in packing, see below |
+| the same with `bank_pads.v` changed | `make pnr` | every clock met, 0 hold violations, 141 of 141 pads registered, 75 of 75 crossing rows within their bounds, 14 min 1 s |
+
+Least margins over the 39 cases at an exact duty cycle:
+
+| Registers | Setup | Hold |
+|---|---|---|
+| link, rising and falling edges, 156 register runs each | 1,129 ps | 1,137 ps |
+| RGMII receive, rising edges, 156 register runs | 694 ps | 1,103 ps |
+| RGMII receive, falling edges, 195 register runs | 694 ps | 1,103 ps |
+| PHY transmit capture, 39 runs | 210 ps | 210 ps |
+
+The budget gives 1.130 ns and 1.138 ns at the link. The model rounds `I` to
+687 ps.
+
+The first place and route stopped with `ERROR: Failed to pack flipflop
+'bank_b.pads.write_enable_n_q_TRELLIS_FF_Q' with 'syn_useioff' set into
+IOLOGIC`, and `make pack` stops with the same line on an export of ffad585
+alone. Since fa72c87 the SRAM pads' output enable reads `chip_enable_n_q` and
+`write_enable_n_q` back into a three-stage read history, so those two pad
+registers also feed the fabric and no longer fit their I/O cells. For the
+route we registered the read on the pads again from the command
+(`read_on_pads <= !reset && command_valid && !command_write`), which gives the
+same value on every edge, in the export's `bank_pads.v` only. `sim-ci` and the
+two single runs used the file of ffad585.
+
+From the route of seed 2:
+
+```
+Info:     Derived frequency constraint of 125.0 MHz for net clocks.link_pll_output
+Info:     Derived frequency constraint of 125.0 MHz for net link_clock
+Info: Max frequency for clock                           'link_clock': 153.89 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clock': 124.24 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock                   '$glbnet$sram_clock': 127.91 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock                     '$glbnet$tx_clock': 168.32 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rx_clock$TRELLIS_IO_IN': 151.54 MHz (PASS at 125.00 MHz)
+```
+
+The routed CLKFB path of `link_clock` (`ROUTING` in `routed.json`) and the
+lanes' clock:
+
+```
+X13/Y94/L_HPBX0400  X13/Y94/0_0_G_VPTX0400->0_0_L_HPBX0400
+X3/Y94/JCLK0        X3/Y94/0_0_G_HPBX0400->0_0_JCLK0
+X2/Y94/JCLKFB3      X2/Y95/1_-1_JCLK0->0_-1_JCLKFB3
+X2/Y94/CLKFB        X2/Y95/0_-1_JCLKFB3->0_-1_CLKFB
+X2/Y94/CLKFB_PLL    X2/Y95/0_-1_CLKFB->0_-1_CLKFB_PLL
+
+X13/Y83/L_HPBX0400  X13/Y83/0_0_G_VPTX0400->0_0_L_HPBX0400
+X1/Y83/JCLK0        X1/Y83/0_0_G_HPBX0400->0_0_JCLK0   -> X0/Y83/JCLKA_IOLOGIC
+```
+
+and the lanes at rows 85, 86 and 88 the same way. The routed delays give
+250 ps from the clock pad to CLKI, 150 ps from CLKOP to `link_clock_buffer`
+and 0 ps to CLKFB and to every link I/O register. The configuration sets
+`N1_CLKFB N1_JCLKFB3` and `FEEDBK_PATH CLKOP` in the link PLL's tile, and
+`DELAY.DEL_VALUE 0000110` (6) in the four link I/O cells. Resources were
+30,250 LUT4 and carry halves, 21,400 flip-flops and 5 global buffers.
+`core_clock` reached 124.2 MHz against 129.6 MHz in run 8 of the full-chip
+record, on a netlist that also carries the `bank_pads.v` change.
+
+### Not checked
+
+`g` has no figure from any source read here: nextpnr gives every global arc
+0 ps and the database has none. The link closes for `g` from −0.93 ns to
+0.93 ns. Only seed 2 was routed, and another placement can take the feedback
+from another row or spine column. The PLL was not tried on a device with its
+feedback through the global network, so its lock and static phase error
+there are unmeasured. The ECP5 sysCLOCK PLL guide was not available to read,
+so FEEDBK_PATH rests on what nextpnr and the database do with it. The DCCA
+model does not show the device's glitch-free enable. The link receiver unit
+test keeps its centred clock and 20 steps, so only the top-level cases run the
+new setting. The model self-tests were not run. `make pnr` passes only with
+the `bank_pads.v` change above, which is not in the tree, and
+`make pack`, and with it `make test`, fails on ffad585.
+
+## Interface budgets after their review: transmit clock pulse width, receive clock at the shortest period, pad skew across banks, fixed delay of the delay cell
+
+### Cause
+
+A review of the I/O timing description worked its budgets again and showed
+these faults on the RGMII and SRAM side (the link's go with the link PLL's
+feedback above).
+
+- The DELAYG model delayed rising changes by 0.9 `D` and falling ones by
+  1.1 `D`, so the forwarded transmit clock came out high for 4.38 ns and low
+  for 3.62 ns, 3.42 ns with the ±0.2 ns duty error of `tx_clock`, below
+  RGMII's 3.6 ns. No budget had the clock's high and low times, and the
+  PHY model did not check them.
+- The RGMII receive budget took its shortest clock high time as 45 % of
+  8.0 ns. The RGMII timing table that it cites also lets the period run
+  from 7.2 ns, so the shortest high or low time is 3.24 ns. At the 10 steps
+  of the image that leaves 0.34 ns of hold. CI never made the PHY's duty
+  cycle at all, because the model's `RX_HIGH_PERCENT` stayed at 50.
+- The 0.3 ns pad skew is for two pads of one bank, and the SRAM budgets
+  applied it to data pins in another bank than their clock (bank 2 against
+  bank 3 for SRAM A, bank 0 against bank 1 for SRAM B). The read capture
+  left the skew out altogether, although the forwarded clock's ODDRX1F and
+  the capturing IREG are two I/O cells.
+- The delay line's own fixed delay `f` was taken as zero. Only the transmit
+  clock pin had an output delay, so the transmit hold fails for `f` above
+  0.19 ns.
+- The bank controller unit test's SRAM model kept figures of an earlier
+  budget, and simultaneous switching, the SRAM's turnaround times, the
+  front end's untracked jitter and the range of routed arcs were in no
+  budget.
+
+Listing every routed arc of the I/O cells (below) showed one more gap: a
+delayed input pin reaches its register through 50 ps into the IOLOGIC and
+another 100 ps from the delay line's output INDD to DI, and the budgets
+counted only the 50 ps. With the 100 ps the receive data arrive later, and
+the balanced setting at the shortest high time is 13 steps, not the 17 of
+the review's arithmetic. The link lanes have the same arc.
+
+### Fix
+
+| File | Change |
+|---|---|
+| `rtl/host/host_port.v` | RGMII receive delay 13 steps (`RECEIVE_DELAY_STEPS`, was 10). Every transmit data and control pin passes a DELAYG of 0 steps behind its ODDRX1F, so the cell's fixed delay is on both sides of the transmit budget |
+| `tb/primitives/DELAYG.v` | A line whose instance is named `clock_delay` delays both edges by the same corner, the longest unless `+delayg_corner=shortest`. Data lines keep the opposite corners. `SPREAD_EDGES` overrides the name |
+| `tb/models/rgmii_phy_model.v` | `+phy_rx_high_ps=N` sets the receive clock's high time at run time (replaces `RX_HIGH_PERCENT`). The transmit clock's high and low times are checked against 3,600 + 200 + 84 = 3,884 ps (`TX_CLOCK_PULSE_PS`, `TX_DUTY_PS`, `TX_EDGE_DIFFERENCE_PS`). `PAD_SHORTEST_PS` and `PAD_LONGEST_PS` 976 and 1,026 with the INDD arc |
+| `tb/sim.mk` | a case's `plusargs` list goes on the simulator's command line, after `SIM_ARGS`, so one build serves every case |
+| `tests/cases/rx_clock_short_high.json`, `rx_clock_short_low.json` | two pings, setup, a register read and a 900-byte echo with the PHY's clock high, or low, for 3.24 ns of 8 ns |
+| `tb/models/sync_sram_model.v`, `tb/unit/bank_controller/zbt_sram.v` | `SETUP_PS` 3,129, `HOLD_PS` 1,869, `READ_VALID_PS` 10,302, `READ_HOLD_PS` 5,343 |
+| `doc/io_timing.rst` | the figures below, the transmit clock's high and low row, assumed rows for the rise and fall difference of a delay line (0.05 ns), `f`, the falling-edge IDDRX1F and SIOLOGIC figures, the skew of two banks on one side (0.5 ns), switching of bank 2 (0 to 0.3 ns), tKQLZ and tKQHZ, and the front end's untracked jitter, and a section on the bus turnaround |
+
+The skew of two banks is the 0.3 ns of one bank plus 0.2 ns for their own
+VCCIO supplies and clock branches, marked assumed. SRAM B's pins in bank 7
+(clock enable, byte writes, output enable) are tied or not sampled by the
+SRAM clock, so no skew between two sides of the die enters. Switching
+counts as skew in both directions, because bank 3's address outputs switch
+with the forwarded clock.
+
+| Budget, setup and hold | Before | After |
+|---|---|---|
+| RGMII receive, shortest high or low time | 0.69 ns, 0.34 ns (3.24 ns, 10 steps, without the INDD arc) | 0.51 ns, 0.51 ns (13 steps) |
+| RGMII receive, 50 % clock | 0.69 ns, 1.10 ns | 0.51 ns, 1.27 ns |
+| RGMII receive, insertion over which it closes | 2.31 ns to 3.70 ns | 2.49 ns to 3.51 ns |
+| RGMII transmit clock high and low time at the PHY, against 3.6 ns | not budgeted, 3.42 ns in the model's terms | 0.11 ns (3.716 ns) |
+| RGMII transmit, `f` tolerated | 0.19 ns | any, it cancels |
+| SRAM address and controls | 4.87 ns, 1.42 ns | 4.57 ns, 1.12 ns |
+| SRAM write data | 4.87 ns, 1.13 ns | 4.37 ns, 0.63 ns |
+| SRAM read capture | 2.99 ns, 3.34 ns | 2.19 ns, 2.84 ns |
+| SRAM clock phase window (nominal) | 4.16 ns to 8.63 ns | 4.66 ns to 8.13 ns |
+| SRAM bus turnaround, read to write and write to read | not budgeted | 18.8 ns, 17.97 ns |
+
+### Runs
+
+The simulations ran on a copy of the working tree at commit ac003b5 with
+the changes of this record, which also held unfinished changes of the link
+clocking (`clock_reset`, `link_receiver` at 6 steps, the front-end model at
+687 ps of insertion). `model/case.py` of that copy accepted the new
+`plusargs` key, which the committed model rejects. Place and route ran on
+commit ac003b5 with this record's `host_port.v` alone.
+
+| Run | Command or edit | Result |
+|---|---|---|
+| lint | `make lint` | no warning |
+| bank controller unit test | `make -f tb/unit/bank_controller/unit.mk unit-bank-controller` | PASS, `sram model: 22967 writes, 60749 reads, 0 errors` |
+| host port unit test | `make -f tb/unit/host_port/unit.mk unit-host-port` | `host_port unit tests passed` |
+| every top-level case | `make -f tb/sim.mk sim-ci SIM_JOBS=6` | `sim-ci: 41 passed, 0 failed`, 12 min 24 s, 9,735 core cycles a second on average |
+| the same at 17 steps, without the INDD arc | | 41 passed, RGMII 502 and 501 ps at the shortest half periods |
+| transmit clock at the shortest corner | `two_ping_basic`, `+delayg_corner=shortest` | passed, `phy: transmit capture margins 210 ps of setup and 590 ps of hold` |
+| RGMII receive at the old 10 steps | `rx_clock_short_high`, `RECEIVE_DELAY_STEPS = 10` | passed with 594 and 444 ps at the rising edges, the budget's 0.59 and 0.44 ns |
+| RGMII receive at 40 steps | the same at 40 | `IDDRX1F tb_top.dut.host.receive_pad[0].capture.violation: ERROR setup of D at a rising edge is 174 ps, the budget needs 405 ps` |
+| PHY clock 0.6 ns later than the assumed insertion | `CAPTURE_INSERTION_PS(3600)`, `rx_clock_short_high` | `...receive_pad[3].capture.violation: ERROR hold of D at a rising edge is 209 ps, the budget needs 297 ps` |
+| the same, `two_ping_basic` | | passed, 671 ps of hold, so only the short-clock cases see it |
+| transmit clock through the earlier DELAYG model | `tb/primitives/DELAYG.v` of commit ac003b5, `two_ping_basic` | `phy: ERROR transmit clock low for 3620 ps, less than 3884 ps`, 506,987 errors |
+| case plusargs without `+` | a copy of `rx_clock_short_high` | `plusargs must be a list of single words starting with +`, `sim bad_plusargs: FAIL, plusargs of the case` |
+| receive high time outside the period | `+phy_rx_high_ps=8000` | `phy: receive clock high time 8000 ps outside the period` |
+| unknown corner | `+delayg_corner=bad` in a small Verilator bench | `DELAYG t3.clock_delay: +delayg_corner must be shortest or longest` |
+| full place and route, committed seed 2 | `make pnr` | every clock met, 0 hold violations, `I/O registers: 141 SRAM and RGMII pads checked, 0 without a register.`, every crossing met, 14 min 1 s |
+| routed arcs at the I/O cells | `nextpnr-ecp5 --json routed.json --run` with a script that adds each routed pip's shortest and longest delay | one figure for every arc in and next to the I/O cells (table below), a range only through general routing |
+
+Least margins over the 41 cases, from the IDDRX1F and PHY models:
+
+| Registers | Setup | Hold |
+|---|---|---|
+| RGMII receive, rising edges, 164 register runs | 512 ps | 512 ps |
+| RGMII receive, falling edges, 205 register runs | 512 ps | 511 ps |
+| RGMII receive, cases at an exact duty cycle | 512 ps | 1,271 ps |
+| PHY transmit capture, 41 runs | 590 ps | 210 ps |
+| PHY transmit clock high and low, 41 runs | 4,000 ps | 4,000 ps (limit 3,884 ps) |
+| link, both edges | 1,129 ps | 1,137 ps |
+
+The SRAM models have no margin report. Their checks passed in all 41 cases
+with the new figures, which leave the budget's margins of the write data
+and the read capture at the SRAM's pins.
+
+From the route, the configuration holds `DELAY.OUTDEL ENABLED` in six
+transmit cells, with `DEL_VALUE 1001100` (76) on the clock and `0000000` on
+control and the four data pins, and in the two SRAM clock cells:
+
+```
+.tile MIB_R35C0:PICL0   IOLOGICB DEL_VALUE 0000000 OUTDEL ENABLED, IOLOGICA DEL_VALUE 1001100 OUTDEL ENABLED
+.tile MIB_R37C0:PICL2   IOLOGICC DEL_VALUE 0000000 OUTDEL ENABLED, IOLOGICD DEL_VALUE 0000000 OUTDEL ENABLED
+.tile MIB_R38C0:PICL0   IOLOGICA DEL_VALUE 0000000 OUTDEL ENABLED, IOLOGICB DEL_VALUE 0000000 OUTDEL ENABLED
+```
+
+All six are in mode `IDDRX1_ODDRX1`, the five RGMII receive cells hold
+`0001101` (13), and IOLOGIC stays at 76 of 224 cells, so each zero-step
+line shares the I/O cell of its ODDRX1F.
+
+| Routed arc | Shortest | Longest |
+|---|---|---|
+| PIO to IOLOGIC or SIOLOGIC (PADDI), 81 arcs | 50 ps | 50 ps |
+| delay line to register (INDD to DI), 9 arcs | 100 ps | 100 ps |
+| IOLOGIC or SIOLOGIC to PIO (IOLDO), 126 arcs, and (IOLTO), 72 arcs | 100 ps, 50 ps | 100 ps, 50 ps |
+| clock pads to CLKI and to the RGMII DCCA | 250 ps | 250 ps |
+| PLL outputs to their DCCAs | 150 ps | 150 ps |
+| global network into IOLOGIC and SIOLOGIC clock inputs | 100 ps | 100 ps |
+| link PLL feedback through fabric (the committed clocking) | 660 ps | 699 ps |
+| flash MISO pad to its capture flop | 2,670 ps | 3,020 ps |
+
+### Not checked
+
+Nothing was measured on a device or a board, and every figure that the
+database and the route do not give stays assumed, now including the rise
+and fall difference of a delay line, `f`, the skew between banks,
+simultaneous switching and the SRAM's turnaround times. No case can show the
+SRAM model's new read figures against the old ones, because no DELAYG
+setting moves the capture between them; the SRAM checks were only seen to
+pass. The INDD arc also lies in every link lane, and the link budget, its
+input-register row and the front-end model's `PAD_SHORTEST_PS` and
+`PAD_LONGEST_PS` (487 ps) do not count it yet, nor the front end's untracked
+jitter. The netlist smoke test, the testbench self-tests and the four-state
+run were not run with the new DELAYG and PHY models; the netlist keeps the
+instance name `host.clock_delay`, which the DELAYG model reads. The MISO
+route here (3.02 ns at the longest) is not the route behind the SPI budget's
+3.18 ns. The plusargs of the two new cases need `plusargs` among the keys
+that `model/case.py` accepts, which was changed only in the copy that ran.

@@ -38,6 +38,8 @@ A few steps reach into the image or need a feature of a model: the SPI clock ins
 | `+report_limit_us=N` | 2000 | longest time from the last bottom-window sample to its report |
 | `+reply_timeout_us=N` | 200 | wait for a reply before a command is sent again, five attempts in all |
 | `+unknown_check_us=N` | | from N µs on, an unknown control output is an error (four-state simulators only) |
+| `+phy_rx_high_ps=N` | half period | PHY receive clock high time |
+| `+delayg_corner=shortest` | longest | corner of every `clock_delay` line |
 | `+allow_id_gap` | | accept a gap in the IPv4 identification sequence |
 | `+link_latency_us=N` | 20 | front-end delay from a trigger rise to the first frame |
 | `+link_drift_ppm=N` | 100 | amplitude of the link clock drift |
@@ -60,7 +62,7 @@ A few steps reach into the image or need a feature of a model: the SPI clock ins
 | `models/spi_flash_model.v` | a 128 Mbit SPI NOR flash with scaled busy times and a power fail input |
 | `models/phy_management_model.v` | the PHY's clause 22 registers 0 to 3 and its interrupt pin |
 | `models/line_code_8b10b.v`, `frame_check.v`, `clock_drift.v` | the 8b/10b code, CRC-32 and checksums, and the drift sweep |
-| `primitives/EHXPLLL.v`, `IDDRX1F.v`, `ODDRX1F.v`, `USRMCLK.v` | the ECP5 primitives that the RTL instantiates, apart from `MULT18X18D` |
+| `primitives/DCCA.v`, `DELAYG.v`, `EHXPLLL.v`, `IDDRX1F.v`, `ODDRX1F.v`, `USRMCLK.v` | the ECP5 primitives that the RTL instantiates, apart from `MULT18X18D` |
 
 The front end sends one frame per 200 symbol times of its own clock, so its frame rate drifts with its bit clock. Lane skews are 0, 2, 5 and 3 bit times. A skew of whole bits keeps the forwarded clock in the centre of every lane's bits, which a receiver without input delay lines needs. `link_stop N` freezes the clock and all lanes for N µs while the front end's frame timer keeps running. The frame that was on the wire is cut, and the frames whose slot began inside the stop are never sent, so the ping loses samples as it would on the board.
 
