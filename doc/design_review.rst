@@ -10,7 +10,11 @@ later in the plan's rules for updates, ping starts, PPS and retries. Findings
 sections of the specification. Findings 26 to 41 came from a second review,
 of the changes that added hold and readback, bottom tracking, report
 validity, the flash agent, PHY management, the requested core reset and the
-new I/O clocking, worked through the documents alone. Every fix is in the architecture or the
+new I/O clocking, worked through the documents alone. Findings 42 to 51 came
+from a third review, which recomputed every external interface budget from
+the I/O timing description, the timing database it cites, the RTL's delay and
+PLL settings and the testbench's check figures. Finding 52 was found while
+those budgets were rederived. Every fix is in the architecture or the
 specification, and the fix column says where the RTL has still to follow.
 
 Top-level cases are ``tests/cases/<name>.json``, run by the top-level
@@ -369,3 +373,96 @@ verification description.
      - low
      - Corrected.
      - ``core_reset_mid_traffic``
+   * - 42
+     - The delay line of the forwarded transmit clock was modelled with its
+       rising edge 0.9 ``D`` and its falling edge 1.1 ``D`` late, so the clock
+       left 4.38 ns high and 3.62 ns low, and 3.42 ns with the duty error of
+       ``tx_clock``, below RGMII's 3.6 ns. No budget had the clock's high and
+       low times.
+     - medium
+     - Both edges of one delay line move together, with an assumed rise and
+       fall difference. The budget has a high and low time row (0.11 ns of
+       margin), and the PHY model checks both at 3,884 ps.
+     - every case, ``runs/io_capture.md``
+   * - 43
+     - The RGMII receive budget took 45 % of 8.0 ns for the shortest high
+       time, but RGMII allows a cycle of 7.2 ns, so it can be 3.24 ns. Rising
+       edges then kept 0.34 ns of hold at 10 steps, before the 100 ps route
+       from the delay line to the register was counted.
+     - medium
+     - The budget uses 3.24 ns and counts the route, and 13 steps gives
+       0.51 ns on both sides.
+     - ``rx_clock_short_high``, ``rx_clock_short_low``
+   * - 44
+     - The cases of CI ran the PHY and the front end at an exact duty cycle,
+       so any lane delay from 16 to 24 steps passed every case while the
+       budget's falling-edge hold was negative.
+     - medium
+     - A case can set the PHY's receive high time (``+phy_rx_high_ps``), two
+       cases run at the shortest high and low times, and the front-end model
+       applies the link's duty term by default.
+     - ``rx_clock_short_high``, ``rx_clock_short_low``, every case
+   * - 45
+     - The 0.3 ns skew of two pads in one bank was used between the SRAM
+       clock and data pins, which sit in two banks (bank A's clock in bank 3
+       with 34 data pins in bank 2, bank B's clock in bank 1 with 27 data
+       pins in bank 0).
+     - medium
+     - An assumed 0.5 ns skew between two banks of one side. The SRAM
+       margins become 4.37 ns and 0.63 ns.
+     - the SRAM budget, ``sync_sram_model`` figures, every case
+   * - 46
+     - The fixed delay of a delay line at 0 steps was taken as zero. Only the
+       transmit clock pin had one, so the transmit hold failed for any fixed
+       delay above 0.19 ns.
+     - medium
+     - Every transmit data and control pin has a delay line at 0 steps, so
+       the fixed part cancels. The SRAM budget tolerates up to 0.63 ns of it.
+     - ``make pnr`` (output delay enabled on all six transmit cells)
+   * - 47
+     - The transmit margin rests on the assumed ±0.2 ns duty error of
+       ``tx_clock``, which comes from an odd output divider, and reaches zero
+       at 0.41 ns.
+     - medium
+     - Open, in the known-issue list. No source for the PLL's output duty
+       was read. An even divider (CLKOP_DIV 4, VCO 500 MHz) is the change if
+       the data sheet's figure is worse.
+     - known issues
+   * - 48
+     - The read capture left out the skew between the forwarded clock's
+       output cell and the capturing input cells.
+     - low
+     - The skew and simultaneous switching are counted, 2.19 ns and 2.84 ns
+       of margin, and the SRAM model's read figures follow.
+     - every case
+   * - 49
+     - The bank controller's unit test checked its SRAM pins against older,
+       weaker figures than the budget's.
+     - low
+     - The unit test's SRAM model takes the top-level model's four figures.
+     - ``unit-bank-controller``
+   * - 50
+     - The falling-edge use of the register's rising-edge figures, and the
+       bank B cells taking the figures of the other I/O cells, were shown as
+       database figures.
+     - low
+     - Both are marked assumed.
+     - the I/O timing description
+   * - 51
+     - Front-end clock jitter, simultaneous switching, the SRAM's output
+       turn-on and turn-off at the bus turnaround, and the range of routed
+       arcs were in no budget.
+     - low
+     - Each has an assumed row and enters its sums. The routed arcs at the
+       I/O cells have one figure each.
+     - the I/O timing description
+   * - 52
+     - nextpnr routes the link PLL's feedback from its output through fabric,
+       ahead of the global buffer, so the global network was outside the
+       PLL's loop and the link registers took their clock about 2.04 ns
+       after the pin, where the budget had counted none.
+     - high
+     - An explicit DCCA drives ``link_clock`` and the feedback, so the global
+       network is inside the loop. The clock check compares every PLL's
+       feedback net with the clock plan.
+     - ``make clock-check``, ``make pnr``
