@@ -112,9 +112,9 @@ SRAM pins, and no SRAM reset was flagged since the start. The partner of ping
 covers the window of ping ``n``. The replay then covers the smaller of the two
 records, and cells past the partner's record are skipped and flagged.
 
-The rules below keep the table and the two banks in step. Rules 1 to 5
-describe the bank controller and the sequencer as built, and the model checks
-all seven.
+The rules below keep the table and the two banks in step. Rules 1 to 5, 8
+and 9 describe the bank controller, the sequencer and the readback engine as
+built, and the model checks all nine.
 
 1. A write word never reaches a bank ahead of the start of its stream. The
    bank controller carries the start as a token in line with the data.
@@ -140,6 +140,14 @@ all seven.
    readback's reply, so no readback word comes from a slot that a new ping has
    started to write.
 
+8. A readback read takes only a bank cycle in which no write word waits and
+   no replay read is wanted.
+9. Readback words carry the two-bit tag of their readback, and the bank's
+   core side passes a word only while the readback is open and the tag is
+   the current one. A readback that ends with words still to come is closed
+   at the bank: by the engine's stop after a time-out, or by the reset that
+   cut it, which also empties the readback FIFO.
+
 The sequencer builds rule 6, and the host port's command engine builds rule 7.
 
 What the slot model found
@@ -147,21 +155,25 @@ What the slot model found
 
 The Murphi model ``formal/slot_ownership.m`` runs the sequencer, the slot
 table, the quantizer's write stream, both bank controllers (command crossing,
-write FIFO, pad stage, replay FIFO, readback), the MAC array's partner intake
-and the hold, one clock step at a time in each domain, at two banks of two
-slots and records of one or two cells. The link may drop a ping at any cell,
+write FIFO, pad stage, replay FIFO, readback reads and readback FIFO), the
+readback engine, the MAC array's partner intake and the hold, one clock step
+at a time in each domain, at two banks of two slots and records of one or two
+cells. The link may drop a ping at any cell,
 the host may hold, release and read back at any time, and each domain (link,
 SRAM, core) may be reset alone, with its reset draining both sides of every
 crossing on its boundary. A core reset in the model leaves the other domains
 running, which covers more than the image can do. Every timeout may fire at
 any time. The model
-checks that a held slot is never written, that no slot is replayed or read
-back while it is written, that only complete slots are partners or held, that
-every partner word the MAC array takes is the previous ping's data of the same
-cell, in cell order, that readback returns the held ping, and that pings,
-full correlations and readback can always happen again with no further reset
-to come. A second run with no timeouts shows that the resets alone never
-leave a wait that only a timeout can end.
+checks that a held slot is never written, that no slot is replayed while it
+is written, that only complete slots are partners or held, that every partner
+word the MAC array takes is the previous ping's data of the same cell, in
+cell order, that every readback word the engine takes belongs to the readback
+it waits for and is the held ping's word of the cell it expects, read while
+the slot was held and not written, that no readback read takes a cycle that a
+stream wants, and that pings, full correlations and complete readbacks can
+always happen again with no further reset to come. A run with no timeouts,
+the readback engine's included, shows that the resets alone never leave a
+wait that only a timeout can end.
 
 Our first draft failed four times, and each failure became one of the rules
 above.
@@ -189,9 +201,71 @@ above.
        stale word passed as the current hold's.
      - 7, which makes the tag unnecessary
 
+That draft read a readback in one step. The readback path as built has a
+time-out, and a readback that times out leaves words behind, so the bank
+controller tags readback words again (rule 9), and the model now follows a
+readback word by word.
+
+Readback in the slot model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A readback in the model goes as it does in the image. The host asks for one
+or two words of the held record, from cell 0 or 1. The engine takes the held
+slot, checks ``bank_ready`` and starts the bank's readback, and the start
+reaches the bank's core side one step later. That side opens the readback,
+counts its tag up and passes the start through the command FIFO. The SRAM
+side reads the words in address order in cycles that the streams leave, and
+tags each one. The core side reads the readback FIFO every cycle, and the
+engine takes a word that passes while it waits for that bank. The engine
+answers when it has every word, when an SRAM reset cuts the readback, or
+when it times out, which it may do at any moment, as every other time-out in
+the model. A core reset clears the engine and both sides of the bank.
+
+Several decisions keep the model small without hiding an order.
+
+- The read pipeline and the readback FIFO are one place of one word. Every
+  word passes through it in order, and a stale word can wait there while the
+  next readback opens.
+- A time-out's stop goes through the command FIFO behind the start, and the
+  bank may read on until it arrives. Every word of the stopped readback is
+  then dropped in the same way, so the model lets the stop take effect at
+  once and marks the bank instead. The next readback of that bank may find
+  one such word ahead of its own.
+- At a start no command is still queued and nothing of the readback before
+  the last is in flight. A stopped readback's last word leaves within about
+  30 core cycles (about five for the stop to cross, six for the reads already
+  in the SRAM's pipeline, three for the FIFO crossing and at most 13 words
+  read out one per cycle), while two readbacks start at least one command on
+  the wire apart (90 byte times, 86 core cycles). The tag therefore never has to tell apart readbacks more
+  than one start apart, and its wrap after four starts is not exercised.
+- ``bank_ready`` falls only in a reset. It stays low for the whole reset and
+  six core cycles after it, so a waiting engine always sees it and answers.
+- A bank's tag counter and open flag are set back to 0 and closed whenever
+  no start, read or word of its readbacks is left, because nothing can
+  compare with them then.
+- The exponent and context regions are not modelled. They are read in
+  core_clock from the ping store and the sequencer, with no crossing, tag,
+  stop or time-out. Their only order is that the held slot is not written
+  while it is read, which rules 6 and 7 give and the model checks for the
+  samples region.
+
+The design as built passed every run (``runs/murphi_readback.md``). Two
+results are worth knowing. The
+stop is needed even though the tags never wrap: the engine begins to wait a
+cycle before its start reaches the bank, and in that cycle the bank's core
+side still passes words with the old tag if the old readback is open
+(planted fault 14). So a readback may end without a stop only when none of
+its words is left, as after its last word or a reset. The other result is a
+dependence. The engine also stops the bank when ``bank_ready`` falls, and the
+bank ignores requests while ``bank_ready`` is low. In a reset this is
+harmless, because the reset closes the readback, but if ``bank_ready`` fell
+for another reason while the engine waited, the readback would stay open as
+in planted fault 14. The only other cause is a full command FIFO, which the
+bank controller description rules out.
+
 The planted faults below are kept as switches in the model and are rerun by
-``make model``. Each was found, and each counterexample is a top-level case in
-the last section.
+``make model``. Each was found, and the last section gives the top-level case
+of each counterexample, or the reason why it has none.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +291,9 @@ the last section.
      - a complete slot holds its ping
      - ping 0 is marked complete while its last word is still in the pad stage
    * - hold and release do not wait for a readback
-     - slot read back without a hold
-     - the release lands while the read waits in the bank
+     - readback word from a slot not held
+     - the release lands while the engine waits, and the bank then reads
+       the released slot
    * - the quantizer writes before its bank has opened the stream
      - slot written out of cell order
      - word 0 is dropped as belonging to no stream, word 1 is written
@@ -232,6 +307,52 @@ the last section.
    * - the link peer-reset flag is ignored
      - deadlock
      - ping 0 waits forever for cells that the reset link will never send
+   * - readback words pass without their tag check
+     - readback word of an ended readback
+     - ping 0 is held in A0, a readback of its word 0 times out, and one of
+       its words is still in the FIFO when the next readback opens with the
+       next tag
+   * - readback reads go ahead of replay reads
+     - readback read ahead of a replay read
+     - ping 0 is held in A0 while ping 1 replays A0, and the bank reads the
+       readback word first
+   * - an SRAM reset does not drain the readback FIFO
+     - readback word of an ended readback
+     - a word of the first readback, tag 1, waits in the FIFO when an SRAM
+       reset sets both tag counters to 0, and the first readback after the
+       reset has tag 1 again
+   * - the time-out does not stop the bank's readback
+     - readback word of an ended readback
+     - a readback of A0 times out with its word read, the bank stays open,
+       and the next readback's engine takes that word in the cycle before
+       its start reaches the bank
+   * - the engine does not watch ``bank_ready`` while it waits
+     - a readback can return its words (liveness, run without time-outs)
+     - an SRAM reset cuts a two-word readback of B0 after its first word,
+       and nothing ends the engine's wait
+
+The slot model leaves out the following.
+
+- Records have at most two cells, a cell is one word, and the MAC array
+  takes one partner word per cell. The ping store, parity, the solver and PPS
+  are not modelled, and neither are the readback's exponent and context
+  regions.
+- Each bank has one ordered channel for its stream commands and another for
+  readback starts, and one stream at a time. In the image both share the
+  command FIFO, whose order is one of those the model tries. An ended replay
+  stream that still reads the slot a new write stream has opened is not
+  modelled.
+- Time-outs have no durations, only the possibility of firing. The timing
+  that the model does assume is stated where it is used: a stopped readback
+  is gone before the next readback starts, and a reset lasts longer than a
+  core cycle.
+- No run combines everything. The ownership runs with two resets have no
+  readback, the readback runs have two-cell records and at most one reset,
+  and only the run without any time-out has readbacks and two resets
+  together. The larger runs that were made by hand are in
+  ``runs/murphi_readback.md``.
+- Liveness is checked as reachability from every state, also with no further
+  reset to come. That is not a bound on time.
 
 Ping start and minimum period
 -----------------------------
@@ -587,7 +708,23 @@ arrived, which is the same input for the image.
        then two pings
      - the readback data is the held ping's, the release reply follows the
        readback reply
-     - planned, readback not built
+     - exists
+   * - ``readback_during_correlation``, ``readback_bank_being_written``
+     - slot, planted fault 12
+     - samples of the held ping read back at line rate while the MAC array
+       replays that bank, and while a ping writes the other slot of it
+     - every report bit for bit, no overrun
+     - exist
+   * - ``readback_sram_reset``
+     - slot, planted faults 13 and 15
+     - an SRAM reset 1 µs into a readback, the same readback after it
+     - status 4, then the held ping's samples
+     - exists
+   * - none
+     - slot, planted faults 11 and 14
+     - a readback that times out, then the next readback of the same bank
+     - no word of the first in the second
+     - no case, see below
    * - ``record_length_change``
      - slot, planted fault 9
      - ping 1 records one cell, ping 2 two cells with the window on cell 1,
@@ -607,4 +744,15 @@ arrived, which is the same input for the image.
 
 The planted fault in which the quantizer writes before its bank opens the
 stream has no case, because the start token travels in line with the data and
-no pin-level timing can separate them.
+no pin-level timing can separate them. The readback faults need a stale
+word that outlives the image's timing, or a time-out, which comes only behind
+a bank that stays silent for 150 µs and for which the testbench has no step.
+``readback_sram_reset`` runs the steps of the counterexamples of faults 13
+and 15 at the pins, but at the image's speed a stale word has left the FIFO
+long before the next readback, so it cannot show fault 13, and with fault 15
+it still answers status 4, only later, by the time-out. The unit tests plant
+these faults instead, as the bank controller's description lists: copies without the
+readback tag check or with readback ahead of replay failed the bank test, and
+copies without the bank-ready check or without the time-out failed the
+readback engine's test. A time-out that does not stop the bank (fault 14) is
+planted in no test.

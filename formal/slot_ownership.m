@@ -12,9 +12,17 @@ const
   --   8 the sequencer ignores the sram peer-reset flag
   --   9 the replay covers the current record, not the shorter partner's
   --  10 the sequencer ignores the link peer-reset flag
+  --  11 readback words are passed on without their tag check
+  --  12 readback reads go ahead of replay reads
+  --  13 an SRAM reset does not drain the readback FIFO
+  --  14 the readback engine's time-out does not stop the bank's readback
+  --  15 the readback engine does not watch bank_ready while it waits
   fault: 0;
   -- timeouts on the cross-domain waits, which may fire at any time
   backstop: true;
+  -- the readback engine's own time-out, and whether the host reads back
+  readback_timeout: true;
+  readback: true;
 
   -- records of one cell as well as two, so that a partner can be shorter
   SHORTEST: 1;
@@ -22,6 +30,14 @@ const
   RESETS: 2;
   NONE: 4;
   OLD: 3;
+
+  -- readback tags are two bits, and the read pipeline and readback FIFO
+  -- together hold this many words
+  TAGS: 4;
+  READBACK_WORDS: 1;
+  READBACK_LONGEST: 2;
+  -- readbacks of any part of the held record, or only of all of it
+  readback_parts: true;
 
 type
   bank_t: 0..1;
@@ -33,6 +49,17 @@ type
   command_t: enum { NoCommand, WriteStart, ReplayStart, StreamStop };
   mode_t: enum { Idle, Writing, Replaying };
   domain_t: enum { Link, Sram, Core };
+  tag_t: 0..TAGS-1;
+  readback_length_t: 0..READBACK_LONGEST;
+  readback_queue_t: 0..READBACK_WORDS;
+  engine_state_t: enum { EngineIdle, EngineWaiting, EngineAnswer };
+
+  -- ghost: what a readback word holds when the bank reads it
+  readback_data_t: enum { HeldData, NotHeld, BeingWritten, OtherData };
+
+  -- Readbacks are named by age like pings: 0 is the last one the engine
+  -- started, 1 the one before. Nothing older is ever in flight.
+  readback_age_t: 0..1;
 
   -- Pings are named by age: 0 is the last ping started, 1 the one before,
   -- and OLD any older one. Every start ages them all.
@@ -72,6 +99,13 @@ type
     good: boolean;
   end;
 
+  readback_word_t: record
+    tag: tag_t;
+    age: readback_age_t;
+    cell: cell_t;
+    data: readback_data_t;
+  end;
+
   bank_state_t: record
     command: command_t;
     command_slot: slot_t;
@@ -89,6 +123,39 @@ type
     -- seen by the core side
     in_flight: credit_t;
     unseen: credit_t;
+
+    -- readback, core side, and a start in the command FIFO
+    readback_open: boolean;
+    readback_tag: tag_t;
+    readback_stopped: boolean;
+    readback_command: boolean;
+    readback_command_tag: tag_t;
+    readback_command_slot: slot_t;
+    readback_command_cell: cell_t;
+    readback_command_words: readback_length_t;
+
+    -- readback, SRAM side
+    readback_left: readback_length_t;
+    readback_slot: slot_t;
+    readback_next: cell_t;
+    readback_read_tag: tag_t;
+    readback_age: readback_age_t;
+
+    -- read pipeline and readback FIFO, oldest first
+    readback_words: array [0..READBACK_WORDS-1] of readback_word_t;
+    readback_word_count: readback_queue_t;
+  end;
+
+  -- The engine takes the held slot at the start and waits for the words
+  -- first .. first + words - 1.
+  engine_t: record
+    state: engine_state_t;
+    slot: slot_t;
+    first: cell_t;
+    words: readback_length_t;
+    received: readback_length_t;
+    start_pending: boolean;
+    returned: boolean;
   end;
 
 var
@@ -103,8 +170,7 @@ var
   peer_sram: boolean;
   current: ping_state_t;
   previous: ping_state_t;
-  readback_request: slot_ref_t;
-  readback_reply: boolean;
+  engine: engine_t;
 
   -- link domain
   armed: boolean;
@@ -240,8 +306,87 @@ begin
   clear_pad(bank[b].pad);
 end;
 
+-- Readback state
+
+procedure clear_readback_command(b: bank_t);
+begin
+  bank[b].readback_command := false;
+  undefine bank[b].readback_command_tag;
+  undefine bank[b].readback_command_slot;
+  undefine bank[b].readback_command_cell;
+  undefine bank[b].readback_command_words;
+end;
+
+procedure clear_readback_word(var w: readback_word_t);
+begin
+  undefine w.tag;
+  undefine w.age;
+  undefine w.cell;
+  undefine w.data;
+end;
+
+procedure readback_idle(b: bank_t);
+begin
+  bank[b].readback_left := 0;
+  undefine bank[b].readback_slot;
+  undefine bank[b].readback_next;
+  undefine bank[b].readback_read_tag;
+  undefine bank[b].readback_age;
+end;
+
+procedure drain_readback(b: bank_t);
+begin
+  for i: 0..READBACK_WORDS-1 do clear_readback_word(bank[b].readback_words[i]); endfor;
+  bank[b].readback_word_count := 0;
+end;
+
+procedure clear_engine();
+begin
+  engine.state := EngineIdle;
+  undefine engine.slot;
+  undefine engine.first;
+  undefine engine.words;
+  undefine engine.received;
+  undefine engine.start_pending;
+  undefine engine.returned;
+end;
+
+procedure engine_answers(returned: boolean);
+begin
+  clear_engine();
+  engine.state := EngineAnswer;
+  engine.returned := returned;
+end;
+
+-- Every start ages the readbacks in flight. The host's guard keeps anything
+-- older than the last readback from being left.
+procedure age_readbacks();
+begin
+  for b: bank_t do
+    for i: 0..READBACK_WORDS-1 do
+      if i < bank[b].readback_word_count then
+        bank[b].readback_words[i].age := 1;
+      endif;
+    endfor;
+    if bank[b].readback_left > 0 then bank[b].readback_age := 1; endif;
+  endfor;
+end;
+
+-- Tags are only compared with each other, and the open flag only matters
+-- for words in flight. So when no command or word of a bank's readbacks is
+-- left, its tag counter is set back to 0 and the flag cleared, which keeps
+-- them from multiplying the states.
+procedure rename_tags(b: bank_t);
+begin
+  if !bank[b].readback_command & bank[b].readback_left = 0
+     & bank[b].readback_word_count = 0 then
+    bank[b].readback_tag := 0;
+    bank[b].readback_open := false;
+  endif;
+end;
+
 -- Both sides of every crossing into the sram domain, and the bank streams
-procedure reset_boundary(b: bank_t);
+procedure reset_boundary(b: bank_t; drain: boolean);
 begin
   clear_command(b);
   stream_idle(b);
@@ -250,6 +395,13 @@ begin
   clear_replay(bank[b].replay);
   bank[b].in_flight := 0;
   bank[b].unseen := 0;
+
+  bank[b].readback_open := false;
+  bank[b].readback_tag := 0;
+  bank[b].readback_stopped := false;
+  clear_readback_command(b);
+  readback_idle(b);
+  if drain then drain_readback(b); endif;
 end;
 
 -- A slot is being written while its bank's write stream points at it and a
@@ -263,6 +415,45 @@ begin
     | (bank[b].mode = Writing & bank[b].slot = s
        & (bank[b].write.valid
           | (current.active & !current.settled & current.slot = s)));
+end;
+
+-- A write word waits at the bank or is in the SRAM's pipeline.
+function write_waiting(b: bank_t): boolean;
+begin
+  return bank[b].write.valid | bank[b].pad.valid;
+end;
+
+function replay_wanted(b: bank_t): boolean;
+begin
+  return bank[b].mode = Replaying & bank[b].next_cell < bank[b].cells
+    & !bank[b].replay.valid;
+end;
+
+-- what a readback read of cell c of slot s returns
+function readback_data(s: slot_t; c: cell_t): readback_data_t;
+begin
+  if held = NONE then return NotHeld; endif;
+  if s != held then return NotHeld; endif;
+  if being_written(s) then return BeingWritten; endif;
+  if !complete[s] | isundefined(owner[s]) then return OtherData; endif;
+  if owner[s] = slot_age[s] & own[s][c] then return HeldData; endif;
+  return OtherData;
+end;
+
+-- A command crosses within a few cycles and a stopped readback's last word
+-- leaves the FIFO within about 30, while two readbacks start at least one
+-- command on the wire apart (90 byte times, 86 core cycles). So at a start
+-- no command is still queued and nothing of the readback before the last
+-- is left. Only planted faults 13 and 14 leave anything at all.
+function readback_settled(): boolean;
+begin
+  return forall b: bank_t do
+    !bank[b].readback_command
+    & (bank[b].readback_left = 0 | bank[b].readback_age = 0)
+    & forall i: 0..READBACK_WORDS-1 do
+        i < bank[b].readback_word_count -> bank[b].readback_words[i].age = 0
+      endforall
+  endforall;
 end;
 
 function write_credit(b: bank_t): boolean;
@@ -301,14 +492,13 @@ begin
   peer_sram := false;
   clear_ping(current);
   clear_ping(previous);
-  readback_request := NONE;
-  readback_reply := false;
+  clear_engine();
 
   armed := false;
 
   for b: bank_t do
     bank[b].pad.valid := false;
-    reset_boundary(b);
+    reset_boundary(b, true);
   endfor;
 
   for d: domain_t do in_reset[d] := false; endfor;
@@ -695,23 +885,75 @@ ruleset b: bank_t do
     bank[b].next_cell := c + 1;
   end;
 
+  rule "bank takes a readback start"
+    !in_reset[Sram] & !in_reset[Core] & bank[b].readback_command
+  ==>
+  begin
+    bank[b].readback_left := bank[b].readback_command_words;
+    bank[b].readback_slot := bank[b].readback_command_slot;
+    bank[b].readback_next := bank[b].readback_command_cell;
+    bank[b].readback_read_tag := bank[b].readback_command_tag;
+    bank[b].readback_age := 0;
+    clear_readback_command(b);
+  end;
+
   rule "bank reads a readback word"
     !in_reset[Sram] & !in_reset[Core]
-    & readback_request != NONE & bank_of(readback_request) = b
-    & !readback_reply & !bank[b].write.valid & !bank[b].pad.valid
-    & (bank[b].mode != Replaying | bank[b].replay.valid | bank[b].next_cell = bank[b].cells)
+    & bank[b].readback_left > 0 & bank[b].readback_word_count < READBACK_WORDS
+    & !write_waiting(b) & (!replay_wanted(b) | fault = 12)
   ==>
-  var s: slot_t;
+  var c: cell_t;
+      n: 0..READBACK_WORDS-1;
   begin
-    s := readback_request;
-    assert s = held "slot read back without a hold";
-    assert !being_written(s) "slot read back while it is written";
-    assert complete[s] & !isundefined(owner[s]) "readback of a slot that is not complete";
-    assert owner[s] = slot_age[s]
-      & forall c: cell_t do c < slot_cells[s] -> own[s][c] endforall
-      "readback is not the held ping's data";
-    readback_request := NONE;
-    readback_reply := true;
+    assert !replay_wanted(b) "readback read ahead of a replay read";
+    c := bank[b].readback_next;
+    n := bank[b].readback_word_count;
+    bank[b].readback_words[n].tag := bank[b].readback_read_tag;
+    bank[b].readback_words[n].age := bank[b].readback_age;
+    bank[b].readback_words[n].cell := c;
+    bank[b].readback_words[n].data := readback_data(bank[b].readback_slot, c);
+    bank[b].readback_word_count := n + 1;
+
+    bank[b].readback_left := bank[b].readback_left - 1;
+    if bank[b].readback_left = 0 then
+      readback_idle(b);
+    else
+      bank[b].readback_next := c + 1;
+    endif;
+    rename_tags(b);
+  end;
+
+  -- The readback FIFO is read every core cycle. A word passes when the
+  -- readback is open and the tag is the current one, and the engine takes it
+  -- only while it waits for this bank.
+  rule "core side takes a readback word"
+    !in_reset[Core] & !in_reset[Sram] & bank[b].readback_word_count > 0
+  ==>
+  var word: readback_word_t;
+  begin
+    word := bank[b].readback_words[0];
+    for i: 0..READBACK_WORDS-1 do
+      if i + 1 < READBACK_WORDS then
+        bank[b].readback_words[i] := bank[b].readback_words[i + 1];
+      else
+        clear_readback_word(bank[b].readback_words[i]);
+      endif;
+    endfor;
+    bank[b].readback_word_count := bank[b].readback_word_count - 1;
+
+    if bank[b].readback_open & (word.tag = bank[b].readback_tag | fault = 11)
+       & engine.state = EngineWaiting & bank_of(engine.slot) = b then
+      assert word.age = 0 "readback word of an ended readback";
+      assert word.cell = engine.first + engine.received "readback words out of order";
+      assert word.data != NotHeld "readback word from a slot not held";
+      assert word.data != BeingWritten "readback word from a slot being written";
+      assert word.data = HeldData "readback word is not the held ping's data";
+      engine.received := engine.received + 1;
+      if engine.received = engine.words then
+        engine_answers(true);
+      endif;
+    endif;
+    rename_tags(b);
   end;
 
   rule "retire count crosses to the core"
@@ -724,10 +966,11 @@ end;
 
 -- Host port: hold, release and readback
 
--- The command engine finishes a readback before it takes the next command.
+-- The command engine finishes a readback, reply included, before it takes
+-- the next command.
 function engine_free(): boolean;
 begin
-  return (readback_request = NONE & !readback_reply) | fault = 6;
+  return engine.state = EngineIdle | fault = 6;
 end;
 
 ruleset s: slot_t do
@@ -746,19 +989,92 @@ begin
   held := NONE;
 end;
 
-rule "host asks for readback"
-  !in_reset[Core] & !in_reset[Sram] & held != NONE
-  & readback_request = NONE & !readback_reply
+-- The engine takes the held slot and checks bank_ready in the same step,
+-- which stands for its three checking cycles.
+ruleset first: cell_t; words: 1..READBACK_LONGEST; stale: boolean do
+  rule "host asks for a readback"
+    readback & !in_reset[Core] & engine.state = EngineIdle & held != NONE
+    & first + words <= slot_cells[held] & readback_settled()
+    & (readback_parts | (first = 0 & words = slot_cells[held]))
+    & (!stale | bank[bank_of(held)].readback_stopped)
+  ==>
+  var b: bank_t;
+  begin
+    age_readbacks();
+
+    -- a word of the stopped readback, still in the FIFO
+    b := bank_of(held);
+    if stale & bank[b].readback_word_count < READBACK_WORDS then
+      bank[b].readback_words[bank[b].readback_word_count].tag := bank[b].readback_tag;
+      bank[b].readback_words[bank[b].readback_word_count].age := 1;
+      bank[b].readback_word_count := bank[b].readback_word_count + 1;
+    endif;
+    for other: bank_t do bank[other].readback_stopped := false; endfor;
+
+    if in_reset[Sram] then
+      engine_answers(false);
+    else
+      engine.state := EngineWaiting;
+      engine.slot := held;
+      engine.first := first;
+      engine.words := words;
+      engine.received := 0;
+      engine.start_pending := true;
+    endif;
+  end;
+end;
+
+-- The start reaches the bank's core side a cycle after the engine begins to
+-- wait, and a start while the bank is not ready is ignored.
+rule "core side opens the readback"
+  !in_reset[Core] & engine.state = EngineWaiting & engine.start_pending
 ==>
+var b: bank_t;
 begin
-  readback_request := held;
+  b := bank_of(engine.slot);
+  engine.start_pending := false;
+  if !in_reset[Sram] then
+    bank[b].readback_open := true;
+    bank[b].readback_tag := (bank[b].readback_tag + 1) % TAGS;
+    bank[b].readback_command := true;
+    bank[b].readback_command_tag := bank[b].readback_tag;
+    bank[b].readback_command_slot := engine.slot;
+    bank[b].readback_command_cell := engine.first;
+    bank[b].readback_command_words := engine.words;
+  endif;
+end;
+
+-- The stop goes through the command FIFO behind the start, and until it
+-- arrives the bank may still read. Its words wait in the FIFO at most a few
+-- tens of cycles, and the core side drops every one alike, before and after
+-- the next start. The model therefore lets the stop take effect at once and
+-- only marks the bank, and the next readback may find one such word ahead of
+-- its own.
+rule "readback engine times out"
+  readback_timeout & !in_reset[Core] & engine.state = EngineWaiting
+  & !engine.start_pending
+==>
+var b: bank_t;
+begin
+  b := bank_of(engine.slot);
+  if fault = 14 then
+    -- no stop, so the bank reads on and the core side stays open
+  elsif !in_reset[Sram] then
+    bank[b].readback_open := false;
+    clear_readback_command(b);
+    readback_idle(b);
+    drain_readback(b);
+    rename_tags(b);
+    bank[b].readback_stopped := true;
+  endif;
+  engine_answers(false);
 end;
 
 rule "readback reply leaves the host port"
-  !in_reset[Core] & readback_reply
+  !in_reset[Core] & engine.state = EngineAnswer
 ==>
 begin
-  readback_reply := false;
+  clear_engine();
 end;
 
 -- Domain resets, each alone. A reset drains both sides of every crossing on
@@ -780,12 +1096,16 @@ rule "sram domain enters reset"
 begin
   resets_left := resets_left - 1;
   in_reset[Sram] := true;
-  readback_request := NONE;
-  readback_reply := false;
   for b: bank_t do
-    reset_boundary(b);
+    reset_boundary(b, fault != 13);
   endfor;
   peer_sram := true;
+
+  -- bank_ready stays low for longer than a core cycle, so a waiting engine
+  -- always sees it and answers at once
+  if engine.state = EngineWaiting & fault != 15 then
+    engine_answers(false);
+  endif;
 end;
 
 rule "core domain enters reset"
@@ -806,11 +1126,10 @@ begin
   peer_sram := false;
   clear_ping(current);
   clear_ping(previous);
-  readback_request := NONE;
-  readback_reply := false;
+  clear_engine();
   armed := false;
   for b: bank_t do
-    reset_boundary(b);
+    reset_boundary(b, true);
   endfor;
 end;
 
@@ -860,5 +1179,5 @@ liveness "a ping can be correlated in full"
   current.active & !current.dropped & current.partner != NONE
   & current.correlated = current.length & current.partner_cells = current.length;
 
-liveness "a held ping can be read back"
-  readback_reply;
+liveness "a readback can return its words"
+  !readback | (engine.state = EngineAnswer & engine.returned);

@@ -78,7 +78,7 @@ changes, and were not repeated.
 | Line coverage of the testbench at least 90 % | met | 97.5 % in all, every unit 91.9 % or more | `runs/verification.md` |
 | No unknown control output after reset in Icarus | not measured on this RTL | met before this round | `runs/verification.md` |
 | Full-length runs show the stated rates | met at commit 5f05fc9 | four 128-cell pings at the minimum period, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
-| Murphi models of the host protocol and the slot table | met, with a protocol change | 6 runs, 15 planted faults found | `runs/model_check.md` |
+| Murphi models of the host protocol and the slot table | met, with a protocol change | 8 runs, 20 planted faults found | `runs/model_check.md`, `runs/murphi_readback.md` |
 | CI within twenty minutes | **not met** on a loaded machine | 22 min 57 s, passing, with 12 cases side by side not yet timed | `runs/ci_time.md` |
 
 Resources of the full image (seed 2 of run 8): 30,186 LUT4 and carry halves,
@@ -171,8 +171,11 @@ here once.
 19. **Pin count.** 172 balls are used against the customer's 175 of 205. The
     pin plan's count by interface finds no port for the other three, and 175
     is kept as the ceiling.
-20. **The Murphi slot model** reads a readback in one step, with no readback
-    FIFO, tag, stop or time-out, and has no exponent or context regions.
+20. **The Murphi slot model** is cut down to five minutes a run: the runs with
+    two resets or one-cell records have no readback, a stopped readback is
+    assumed gone before the next starts, and the exponent and context regions
+    are not modelled. The bank ignores a readback stop while `bank_ready` is
+    low, which only a reset makes low today (`runs/murphi_readback.md`).
 21. **CI time.** The last CI run passed in 22 min 57 s on a machine loaded
     with other simulations, over the twenty minutes aimed at. The cases now
     run twelve at a time, which was not timed (`runs/ci_time.md`).

@@ -15,6 +15,10 @@ with the check named for it.
 | `slot_ownership_records` | one- and two-cell records, no reset | 1,834,907 | 71 s |
 | `slot_ownership_waits` | as the resets run, no timeout | 1,209,952 | 55 s |
 
+The slot runs above are those of the model before its readback path was
+modelled word by word. The slot runs were then reconfigured, and their
+present figures are in `runs/murphi_readback.md`.
+
 ## Host protocol
 
 The retry rule as the interface description states it keeps one stored reply
