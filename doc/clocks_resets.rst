@@ -155,7 +155,8 @@ own, ``link_clock_buffer``, and takes CLKFB from the buffer's output. nextpnr
 then routes the feedback from the global network into the PLL, and the buffer
 and the network fall inside the loop. The external interface timing
 description (section Link) takes the clock at the link registers to be about
-0.69 ns behind the clock pin, the input buffer and the route to CLKI, where it
+0.59 ns behind the clock pin, the input buffer and the route to CLKI less the
+0.1 ns by which the routed feedback is longer than the lanes' clock, where it
 was about 2.04 ns. FEEDBK_PATH stays CLKOP, the output whose divider closes
 the loop. nextpnr derives the clock constraints from it, which it cannot do
 for USERCLOCK, and the PLL's configuration bits are the same for both.

@@ -270,11 +270,12 @@ verification description.
        hold at the receive capture is −0.35 ns with the first receive budget,
        and the link budget also left out its clock's duty term.
      - high
-     - The duty term is in both budgets. With the register and buffer
-       figures of the Project Trellis timing database, the link keeps 0.80 ns
-       on its falling edges at 60 steps and the RGMII receive 0.69 ns at the
-       duty limits at 10 steps.
-     - ``runs/io_capture.md``
+     - The duty term is in both budgets, and every top-level case runs the
+       link's falling edges at it. With the register and buffer figures of
+       the Project Trellis timing database, the link keeps 0.79 ns on its
+       falling edges with its lane delays at 0 steps, and the RGMII receive
+       0.51 ns at the shortest high or low time with 13 steps.
+     - ``rx_clock_short_high``, ``rx_clock_short_low``, ``runs/io_capture.md``
    * - 28
      - The readback limit was 833 µs in the engine, 150 µs in the latency
        bound and 1 ms in the host port description.

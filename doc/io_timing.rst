@@ -7,9 +7,10 @@ not time it. The budgets below add those parts up. No figure in them was
 measured here. Figures marked *(database)* are those of the Project Trellis
 ECP5 timing database for speed grade 8, which nextpnr-ecp5 itself times with.
 Figures marked *(routed)* are the delays that nextpnr gives the routed arcs
-inside and next to the I/O cells, the same on every route of the run record
-(``runs/io_capture.md``). Figures marked *(assumed)* are board, part or device
-figures that no source read here gives. They must be replaced with the data
+inside and next to the I/O cells and along the clock network, the same on
+every route of the run record (``runs/io_capture.md``). Figures marked
+*(assumed)* are board, part or device figures that no source read here
+gives. They must be replaced with the data
 sheets of the parts on the board before the pinout is released to layout, and
 a budget that then goes negative is a design change, not a constraint to
 relax.
@@ -50,12 +51,16 @@ for them. Both assumptions are listed with the assumed figures.
      - 921 ps to 970 ps
    * - PIO to IOLOGIC (PADDI), IOLOGIC to PIO (IOLDO and IOLTO) *(routed)*
      - 50 ps, 100 ps and 50 ps
-   * - delay line output to the input register (INDD to DI), global network
-       into the clock input of an I/O register *(routed)*
-     - 100 ps and 100 ps
+   * - delay line output to the input register (INDD to DI) *(routed)*
+     - 100 ps
+   * - global network from ``link_clock_buffer`` into the clock input of a
+       link register, and its last two pips, from the row branch, as into
+       every I/O register *(routed)*
+     - 300 ps and 100 ps
    * - link clock pad to the link PLL's CLKI, CLKOP to ``link_clock_buffer``,
-       global network to the PLL's CLKFB *(routed)*
-     - 250 ps, 150 ps and 0 ps
+       ``link_clock_buffer`` through the global network to the PLL's
+       CLKFB *(routed)*
+     - 250 ps, 150 ps and 400 ps
    * - RGMII receive clock pad to its DCCA *(routed)*
      - 250 ps
 
@@ -65,8 +70,10 @@ to 1,005 ps for the LVCMOS25 input buffer.
 nextpnr gives each routed arc a shortest and a longest delay. The arcs in
 and next to the I/O cells, from the clock pads to the PLLs and DCCAs, from
 the PLL outputs to their DCCAs and from the global network into the I/O
-registers each have one figure, equal at both ends, on the route of the run
-record, so the budgets use it on both sides. Only arcs through general
+registers and CLKFB each have one figure, equal at both ends, on the route of
+the run record, so the budgets use it on both sides. nextpnr's timing
+analysis gives every arc of a global net 0 ps, so the global network's
+figures are the sums of its routed pips, 50 ps each. Only arcs through general
 routing have a range, such as the flash MISO route to its capture register,
 which the SPI budget takes at its longest. Its shortest does not matter
 there, because the hold side has a whole SCK period.
@@ -84,9 +91,6 @@ Assumed figures
      - ±0.1 ns
    * - global clock insertion from a PCLK pin to an input register *(assumed)*
      - 3.0 ns
-   * - global network delay to the link's I/O registers less that to the link
-       PLL's CLKFB, ``g`` *(assumed)*
-     - 0 ns
    * - DELAYG delay per step *(assumed)*
      - 25 ps ± 10 %
    * - difference between the rising and the falling delay of one delay
@@ -139,12 +143,13 @@ Assumed figures
      - 3.6 ns at least
 
 The global network between a DCCA and the I/O cells is not in the database,
-and nextpnr gives its arcs no delay beyond the last 100 ps into each I/O
-register's clock input, so the insertion stays assumed. Of its
-3.0 ns, the RGMII clock's own input buffer (0.85 ns) and the route to its DCCA
-(0.25 ns) leave 1.9 ns for the global network. The link clock's global network
-lies inside its PLL's loop, so only ``g`` enters the link budget. The DELAYG
-step is not in the database either. nextpnr-ecp5 0.11.1 accepts DELAYG's
+and the 50 ps that nextpnr gives each of its pips (300 ps from
+``link_clock_buffer`` to a link register) is no figure for its insertion, so
+the insertion stays assumed. Of its 3.0 ns, the RGMII clock's own input
+buffer (0.85 ns) and the route to its DCCA (0.25 ns) leave 1.9 ns for the
+global network. The link clock's global network lies inside its PLL's loop,
+so only ``g`` enters the link budget. The DELAYG step is not in the database
+either. nextpnr-ecp5 0.11.1 accepts DELAYG's
 DEL_MODE settings (SCLK_CENTERED and the others) but writes only DEL_VALUE
 to the bitstream, so the factory delay presets are not available, and the
 data sheet's figures for centred interfaces do not apply.
@@ -159,10 +164,8 @@ budgets take it as 0. On transmit it cancels, because the data and control
 pins pass delay lines of zero steps in the same I/O cells as their
 registers, as the clock does. On the inputs it adds to ``D`` on every data
 pin, so it takes from the setup margin, and the RGMII receive registers
-tolerate 0.51 ns of it. At the SRAM it delays the forwarded clock, and the
-write data's hold tolerates 0.63 ns. The front end's jitter that the link PLL
-does not follow moves the link clock against the bits as the lane skew does,
-and the link budget does not count it yet.
+tolerate 0.51 ns of it and the link registers 0.79 ns. At the SRAM it delays
+the forwarded clock, and the write data's hold tolerates 0.63 ns.
 
 Input registers
 ---------------
@@ -187,9 +190,9 @@ reaches the register.
      - ``tS``
      - ``tH``
    * - link lanes, LVDS, IDDRX1F
-     - 0.487 ns
-     - 0.792 ns
-     - −0.290 ns
+     - 0.587 ns
+     - 0.892 ns
+     - −0.390 ns
    * - RGMII receive, LVCMOS25, IDDRX1F
      - 0.976 ns to 1.026 ns
      - 1.331 ns
@@ -235,21 +238,21 @@ over which its setting keeps both margins positive, from
      - Setup and hold margins
      - Closes for ``I``
    * - link lanes, rising edges
-     - −1.5 ns
-     - 1.5 ns
-     - 0.69 ns
+     - −1.4 ns
+     - 1.4 ns
+     - 0.587 ns
      - 0 ns
-     - 0.15 ns, 6 steps
-     - 1.13 ns and 1.14 ns
-     - −0.44 ns to 1.82 ns
+     - 0 ns, 0 steps
+     - 0.99 ns and 1.10 ns
+     - −0.40 ns to 1.69 ns
    * - link lanes, falling edges
-     - −1.5 ns
-     - 1.5 ns
-     - 0.69 ns
+     - −1.4 ns
+     - 1.4 ns
+     - 0.587 ns
      - 0.2 ns
-     - 0.15 ns, 6 steps
-     - 0.93 ns and 0.94 ns
-     - −0.24 ns to 1.62 ns
+     - 0 ns, 0 steps
+     - 0.79 ns and 0.90 ns
+     - −0.20 ns to 1.49 ns
    * - RGMII receive, the edge that starts the shortest half period (3.24 ns)
      - 0.7 ns
      - 2.54 ns
@@ -278,7 +281,7 @@ over which its setting keeps both margins positive, from
 Only the RGMII receive clock's ``I`` contains the assumed global network
 delay, and its setting keeps both margins positive for 1.39 ns to 2.41 ns of
 it. The link's ``I`` moves only with ``g``, over which its setting closes from
-−0.93 ns to 0.93 ns. The sections below give the figures behind each row, and
+−0.89 ns to 0.80 ns. The sections below give the figures behind each row, and
 the SRAM section the read capture.
 
 SRAM
@@ -564,7 +567,11 @@ Link
 The front end forwards its 125 MHz clock centred in the 4 ns bit of each
 lane. Lane-to-clock skew of ±0.5 ns leaves the bit valid at the pads from
 1.5 ns before to 1.5 ns after each clock edge. We take that skew to include
-the front end's own duty error, counted from its rising edges.
+the front end's own duty error, counted from its rising edges. The front
+end's clock jitter moves the bits and the clock together at the pins, and the
+link PLL follows only its slow part. The rest (±0.1 ns) moves ``link_clock``
+against the bits as the skew does, so the bit is valid from ``e1`` = −1.4 ns
+to ``e2`` = 1.4 ns.
 
 The LLC PLL aligns the edge at its CLKFB pin with the edge at its CLKI pin.
 Its output reaches the global network through ``link_clock_buffer``, a DCCA
@@ -573,25 +580,34 @@ feedback from the global network into the PLL's tile. The route from CLKOP to
 the buffer (150 ps), the buffer and the global network are then inside the
 loop and cancel. What is left is the clock's path ahead of the PLL, the LVDS
 buffer (0.437 ns) and the route to CLKI (0.25 ns), and ``g``, the global
-network's delay to the link's I/O registers less its delay to CLKFB. On the
-committed seed both paths leave the same vertical spine of the network in
-column 13 for a left row branch, in rows 83 to 88 for the lanes and row 94
-for the feedback, and each enters its cell through the JCLK0 input of the
-routing tile beside it. nextpnr gives none of these arcs a delay, so ``g``
-stays assumed at 0. The clock then reaches the registers ``I`` = 0.687 ns
-after its pin. The PLL's static phase error is part of the ±0.1 ns of ``u``.
+network's delay to the link's I/O registers less its delay to CLKFB.
 
-The rule of the input registers gives ``D`` = 0.687 − 0.541 = 0.146 ns, and
-the image uses 6 steps (0.15 ns), with 1.13 ns of setup and 1.14 ns of hold
-at the rising edges. The PLL locks only the rising edges, and ``link_clock``
-comes from the same kind of VCO and output divider as ``tx_clock``, so its
-falling edges carry ±0.2 ns of duty error (``d``) against the bits they take,
-which leaves 0.93 ns and 0.94 ns at the falling edges. The setting closes for
-any ``I`` from −0.24 ns to 1.62 ns, that is for ``g`` from −0.93 ns to
-0.93 ns. Any setting from 0 to 39 steps keeps all four margins positive at
-the assumed ``I``, so the delay line only centres the bit. The 60 steps that
-the link used before would leave −0.36 ns of setup at the rising edges.
-Lane-to-lane skew of whole bits is removed by the deskew on the frame marker.
+On the committed seed the lanes and the feedback share the network from the
+buffer to the vertical spine in column 13, and each then takes a left row
+branch, in rows 83 to 88 for the lanes and row 94 for the feedback. From the
+spine a lane's clock passes three pips (onto the row branch, into JCLK0 of the
+routing tile beside the cell and into the cell's clock), 150 ps. The feedback
+passes five (onto the row branch, JCLK0, the PLL tile's JCLKFB3 and CLKFB
+inputs and the PLL itself), 250 ps. That makes ``g`` = 300 − 400 ps = −0.1 ns,
+and the clock reaches the registers ``I`` = 0.687 − 0.1 = 0.587 ns after its
+pin. The 50 ps of a pip is nextpnr's figure, not the device's, which is why
+the margin table also gives the range of ``g`` over which the setting closes.
+The PLL's static phase error is part of the ±0.1 ns of ``u``.
+
+The rule of the input registers gives ``D`` = 0.587 − 0.641 = −0.054 ns. The
+lane's buffer and its routes to the register (0.587 ns) delay the bit as much
+as the clock path does, and the register's setup is 0.108 ns longer than its
+hold, so the best delay is just below zero. The image sets 0 steps, with
+0.99 ns of setup and 1.10 ns of hold at the rising edges. The PLL locks only
+the rising edges, and ``link_clock`` comes from the same kind of VCO and
+output divider as ``tx_clock``, so its falling edges carry ±0.2 ns of duty
+error (``d``) against the bits they take, which leaves 0.79 ns and 0.90 ns at
+the falling edges. The setting closes for any ``I`` from −0.20 ns to 1.49 ns,
+that is for ``g`` from −0.89 ns to 0.80 ns. Any setting from 0 to 28 steps
+keeps all four margins positive at the routed ``I``, so the delay lines stay
+in the lanes as a trim for the board. The 6 steps used before leave 0.63 ns
+of setup at the falling edges, and 40 steps would leave −0.30 ns. Lane-to-lane
+skew of whole bits is removed by the deskew on the frame marker.
 
 For comparison, when nextpnr added the global buffer itself, it left CLKFB on
 the PLL's output ahead of the buffer and routed it through 0.699 ns of fabric.
@@ -621,13 +637,16 @@ forwarded clock and delays both edges by 1.1 ``D``, or by 0.9 ``D`` with
 ``+delayg_corner=shortest``, because the netlist of the image cannot carry a
 simulation parameter to tell the model.
 
-The clocks of the models have an exact duty cycle unless a parameter asks
-otherwise. ``+phy_rx_high_ps`` sets the PHY's receive clock high time, and
-``LINK_CLOCK_DUTY_PS`` starts each link bit taken by a falling edge that much
-late and ends it that much early. The cases ``rx_clock_short_high`` and
-``rx_clock_short_low`` give the PHY a high time of 3,240 ps and 4,760 ps
-through the plusargs of their case files, so CI makes the RGMII duty terms.
-The link's duty term is made only in the runs of the run record.
+The PHY's clocks have an exact duty cycle unless a case asks otherwise.
+``+phy_rx_high_ps`` sets its receive clock high time, and the cases
+``rx_clock_short_high`` and ``rx_clock_short_low`` give it a high time of
+3,240 ps and 4,760 ps through the plusargs of their case files, so CI makes
+the RGMII duty terms. The front-end model's ``LINK_CLOCK_DUTY_PS`` is the
+budget's ``d``, 200 ps. It starts each link bit taken by a falling edge that
+much late and ends it that much early, so every case takes the link's
+falling-edge bits at their budget's corner. The bits of the rising edges grow
+by as much, and their margins in ``sim.log`` are 0.2 ns above their budget
+row, which a run with ``LINK_CLOCK_DUTY_PS`` at 0 shows.
 
 On transmit the DELAYG model makes both edges of the forwarded clock
 2.09 ns late, or 1.71 ns late at the shortest corner, and the zero-step lines
@@ -652,9 +671,9 @@ differences of the ODDRX1F, the delay line and the output buffer.
    * - DELAYG
      - ``STEP_PS`` 25, ``SPREAD_PERCENT`` 10, ``SPREAD_EDGES`` ``BY_NAME``
    * - front-end link
-     - ``LANE_SKEW_PS`` 500, ``CAPTURE_INSERTION_PS`` 687,
-       ``PAD_SHORTEST_PS`` and ``PAD_LONGEST_PS`` 487,
-       ``LINK_CLOCK_DUTY_PS`` 0
+     - ``LANE_SKEW_PS`` 600 (0.5 + 0.1 ns), ``CAPTURE_INSERTION_PS`` 587,
+       ``PAD_SHORTEST_PS`` and ``PAD_LONGEST_PS`` 587,
+       ``LINK_CLOCK_DUTY_PS`` 200
    * - RGMII PHY, receive
      - ``RX_CLOCK_DELAY_PS`` 0, ``RX_SKEW_PS`` 700 (0.5 + 0.2 ns),
        ``CAPTURE_INSERTION_PS`` 3,000, ``PAD_SHORTEST_PS`` 976,
@@ -667,24 +686,25 @@ differences of the ODDRX1F, the delay line and the output buffer.
        ``TX_EDGE_DIFFERENCE_PS`` 84 (4 + 50 + 30 ps)
 
 Over the 41 top-level cases of the run record (``runs/io_capture.md``), the
-least margins at an exact duty cycle are 1,129 ps of setup and 1,137 ps of
-hold at the link registers on both edges, 512 ps and 1,271 ps at the RGMII
-receive registers, and 590 ps and 210 ps at the PHY's transmit capture, whose
-clock is high and low for 4,000 ps against the model's limit of 3,884 ps.
-These are the budgets above with a 50 % clock, within the rounding of ``I``
-to 687 ps and of the models' edge times. ``rx_clock_short_high`` and
-``rx_clock_short_low`` pass with 512 ps and 511 ps at the RGMII registers,
-with both transmit clock edges at the shortest corner ``two_ping_basic``
-passes with 210 ps and 590 ps at the transmit capture, and with the link's
-falling-edge bits shortened it passes with 929 ps and
-937 ps at the link's falling edges. The old settings fail their checks. At
-40 RGMII steps ``rx_clock_short_high`` fails a setup check at 174 ps against
-405 ps, and with the PHY's clock 0.6 ns later than the assumed insertion it
-fails a hold check at 209 ps against 297 ps, which ``two_ping_basic`` passes
-with 671 ps. The earlier DELAYG model, with the transmit clock's edges at
-opposite corners, fails the pulse check with a low time of 3,620 ps. At the
-60 link steps of the old feedback a setup check fails at 49 ps against
-405 ps.
+least margins at the link registers are 794 ps of setup and 902 ps of hold on
+the falling edges and 1,194 ps and 1,302 ps on the rising edges. The cases at
+an exact PHY duty cycle leave 512 ps and 1,271 ps at the RGMII receive
+registers, and every case 590 ps and 210 ps at the PHY's transmit capture,
+whose clock is high and low for 4,000 ps against the model's limit of
+3,884 ps. These are the budgets above, with the link's rising edges 0.2 ns
+above their row, within the rounding of the models' edge times. With ``LINK_CLOCK_DUTY_PS`` at 0, ``two_ping_basic`` passes with
+994 ps and 1,102 ps at the link's rising edges, their budget row.
+``rx_clock_short_high`` and ``rx_clock_short_low`` pass with 512 ps and
+511 ps at the RGMII registers, and with both transmit clock edges at the
+shortest corner ``two_ping_basic`` passes with 210 ps and 590 ps at the
+transmit capture. Settings outside the budgets fail their checks. With the
+link lanes at 40 steps a setup check at a falling edge fails at 99 ps against
+405 ps. At 40 RGMII steps ``rx_clock_short_high`` fails a setup check at
+174 ps against 405 ps, and with the PHY's clock 0.6 ns later than the assumed
+insertion it fails a hold check at 209 ps against 297 ps, which
+``two_ping_basic`` passes with 671 ps. The earlier DELAYG model, with the
+transmit clock's edges at opposite corners, fails the pulse check with a low
+time of 3,620 ps.
 An in-phase SRAM clock with its 100 steps fails a setup check at the SRAM.
 On transmit, a PHY strapped with its delay on fails the check (a change
 1.91 ns after a clock edge, inside the window from 0 to 4.2 ns), and so does

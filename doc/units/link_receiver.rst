@@ -10,17 +10,19 @@ domain, so a dropped ping never delivers a bad sample. The ports are those of
 Lanes
 -----
 
-Each lane pad passes a DELAYG input delay of 60 steps (1.5 ns) and then an
+Each lane pad passes a DELAYG input delay, set to 0 steps, and then an
 IDDRX1F clocked by link_clock, which gives two bits per clock with Q0 first on
 the wire. The front end puts its clock edge in the middle of the bit at the
-pin, but link_clock reaches the registers about 2 ns later, because nextpnr
-routes the link PLL's feedback ahead of the global network, so the delay moves
-each bit back under the edge. The I/O timing description derives the setting
-and its margins. A code group ends every five clocks
-at one of ten bit positions. Every clock we check both possible group ends for
-K28.5 in either disparity, and a comma anywhere but at the current boundary
-moves the boundary to it. Because K28.5 is sent between all frames, a lane
-locks within a few symbols after reset and follows a bit slip at the next idle.
+pin. The link PLL's feedback runs through the global network, so link_clock
+reaches the registers about 0.6 ns after its pin, which is about as long as a
+lane takes through its buffer and routes, and the bit arrives centred without
+any delay. The delay lines stay so that the lanes can be trimmed on the board.
+The I/O timing description derives the setting and its margins. A code group
+ends every five clocks at one of ten bit positions. Every clock we check both
+possible group ends for K28.5 in either disparity, and a comma anywhere but
+at the current boundary moves the boundary to it. Because K28.5 is sent
+between all frames, a lane locks within a few symbols after reset and follows
+a bit slip at the next idle.
 
 The 8b/10b decoder looks a group up in the 5b/6b and 3b/4b tables and then
 encodes the result again at the current running disparity. A group is
@@ -206,12 +208,13 @@ drop causes) match, and the heartbeat period is checked on every toggle. The
 test was seen to fail on a receiver whose frame length was one symbol short,
 and the decoder test on a decoder with one wrong table entry. The receiver
 without the new-number rule starts ping 010D again at the wrapped index 0 and
-fails from event 38,552 on. With the lane delay at 0 steps
-(``-DLANE_DELAY_STEPS=0``) the IDDRX1F model stops the run at the first hold
-check, 1.5 ns against 1.6 ns, with the register figures of that time. The
-unit test drives a centred clock without the clock insertion, so it keeps
-20 steps, where every register now shows 545 ps of setup margin and 1,653 ps
-of hold margin. The top-level cases check the built 60 steps
+fails from event 38,552 on. The unit test drives a centred clock without the
+clock insertion and keeps 20 steps, where every register shows 545 ps of
+setup margin and 1,653 ps of hold margin. With the register figures of an
+earlier budget, which asked for 1.6 ns of hold, the lane delay at 0 steps
+(``-DLANE_DELAY_STEPS=0``) stopped the run at the first hold check. With the
+database's figures it passes at 0 steps with 1,095 ps and 1,203 ps. The
+top-level cases check the built setting against the budget's corners
 (``runs/io_capture.md``).
 
 ``unit-link-receiver-icarus`` runs the same receiver test four-state in

@@ -8,7 +8,7 @@
 `default_nettype none
 module link_receiver #(
     // delay of each lane before its IDDRX1F, in steps of the input delay line
-    parameter integer INPUT_DELAY_STEPS = 6
+    parameter integer INPUT_DELAY_STEPS = 0
 ) (
     input  wire        link_clock,
     input  wire        link_reset,
@@ -35,10 +35,10 @@ module link_receiver #(
     output wire        link_heartbeat
 );
     // DDR capture in the I/O cells
-    // nextpnr routes the link PLL's feedback from its output, ahead of the
-    // global buffer, so link_clock reaches these registers about 2 ns after its
-    // pin, half a bit late. Each lane is delayed to put its bit back under the
-    // clock edge.
+    // The link PLL's feedback runs through the global network, so link_clock
+    // reaches these registers about 0.6 ns after its pin, as late as a lane's
+    // own buffer and routes, and the bits arrive centred at 0 steps. The delay
+    // lines stay so that the lanes can still be trimmed on the board.
     wire [3:0] delayed_data, early_bits, late_bits;
 
     genvar lane;

@@ -3,9 +3,10 @@
 // Each trigger rise starts the frames of link_<k>.mem, one per 200 symbol
 // times on four 8b/10b lanes with K28.5 between frames. Lane skews are whole
 // bits, so the forwarded clock stays in the centre of every lane's bits.
-// Each lane change is moved within the lane-to-clock skew of the I/O timing
-// budget: a rising change to the early end of the window and a falling one to
-// the late end, so the image's input registers are checked at both corners.
+// Each lane change is moved within the lane-to-clock skew and the untracked
+// clock jitter of the I/O timing budget: a rising change to the early end of
+// the window and a falling one to the late end, so the image's input registers
+// are checked at both corners.
 // The pins are shown as the image's registers see them. A lane reaches them
 // after its input buffer, a rising change after the buffer's shortest delay
 // and a falling one after its longest, and the clock after the image's clock
@@ -16,14 +17,15 @@
 
 module front_end_link_model #(
     parameter longint BIT_PS = 4000,
-    parameter longint LANE_SKEW_PS = 500,
-    parameter longint CAPTURE_INSERTION_PS = 687,
-    parameter longint PAD_SHORTEST_PS = 487,
-    parameter longint PAD_LONGEST_PS = 487,
+    parameter longint LANE_SKEW_PS = 600,
+    parameter longint CAPTURE_INSERTION_PS = 587,
+    parameter longint PAD_SHORTEST_PS = 587,
+    parameter longint PAD_LONGEST_PS = 587,
     // The image's link_clock falling edge may sit this far from the middle of
     // its period. The bits it takes start this much later and end this much
-    // earlier, so both corners of the falling capture are met in one run.
-    parameter longint LINK_CLOCK_DUTY_PS = 0,
+    // earlier, so both corners of the falling capture are met in one run. The
+    // bits of the rising edges grow by as much.
+    parameter longint LINK_CLOCK_DUTY_PS = 200,
     parameter integer LANE1_SKEW_BITS = 2,
     parameter integer LANE2_SKEW_BITS = 5,
     parameter integer LANE3_SKEW_BITS = 3,
@@ -295,11 +297,15 @@ module front_end_link_model #(
 
     // The level is a task argument, because a forked call's arguments are
     // read only when the new process first runs, after the serializer has
-    // moved on to the next bit.
+    // moved on to the next bit. A clock that is not late is set at once,
+    // because the simulation is built to stop on a #0 delay.
     task automatic clock_edge(input logic level);
-        fork
-            clock_late(level);
-        join_none
+        if (CLOCK_LATE_PS == 0)
+            clock = level;
+        else
+            fork
+                clock_late(level);
+            join_none
     endtask
 
     // Serializer and forwarded clock. Lane k sends bit n - skew(k) at the

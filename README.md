@@ -71,7 +71,7 @@ changes, and were not repeated.
 | MAC array out of context at 160 MHz in its floorplan | met | 198.0 and 199.6 MHz | `runs/ooc_units.md` |
 | Every unit out of context a third above its clock | met | see the record | `runs/ooc_units.md` |
 | Report within 2 ms of the last bottom-window sample | met | 497 µs at most over all 39 cases, 771 µs bound | `runs/verification.md`, specification |
-| External interface budgets close on their marked figures | met | SRAM 0.63 ns (write-data hold), link 0.93 ns, RGMII transmit 0.21 ns and 0.11 ns on the clock's high and low times, RGMII receive 0.51 ns at the shortest 3.24 ns half period | `runs/io_capture.md` |
+| External interface budgets close on their marked figures | met | SRAM 0.63 ns (write-data hold), link 0.79 ns (falling-edge setup, lanes at 0 steps), RGMII transmit 0.21 ns and 0.11 ns on the clock's high and low times, RGMII receive 0.51 ns at the shortest 3.24 ns half period | `runs/io_capture.md` |
 | Pins 175 of 205 | met | 172 balls | `doc/pins.rst` |
 | Every SRAM and RGMII signal registered in its I/O cell | met | 141 of 141 pads | `runs/pnr_full_chip.md`, run 8 |
 | Smoke test on the synthesized netlist | met on an earlier tree | `two_ping_basic` bit for bit at commit 18d2e4d | `runs/netlist_smoke.md` |

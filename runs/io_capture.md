@@ -711,3 +711,134 @@ instance name `host.clock_delay`, which the DELAYG model reads. The MISO
 route here (3.02 ns at the longest) is not the route behind the SPI budget's
 3.18 ns. The plusargs of the two new cases need `plusargs` among the keys
 that `model/case.py` accepts, which was changed only in the copy that ran.
+
+## Link budget with the delay line's route, the feedback's branch and the front end's jitter
+
+### Cause
+
+The section above found 100 ps from a delay line's output to its register
+(INDD to DI) on every delayed RGMII input. The four link lanes have the same
+arc, and their input-register row still had `p` = 0.487 ns. It also found
+100 ps from the global network into every I/O register's clock, while the
+link budget took `g` as 0 because nextpnr's timing gives every arc of a global
+net 0 ps, CLKFB's as well. The front end's untracked clock jitter (±0.1 ns)
+was in the table of assumed figures but not in the link sum, and the
+front-end model's `LINK_CLOCK_DUTY_PS` defaulted to 0, so no CI case made the
+link's duty term.
+
+We summed the routed pips of `link_clock` on the route of commit bb44e27,
+seed 2, from `link_clock_buffer` to each of its I/O and PLL users, stepping
+across the wires that the global router binds without a pip (a row branch's
+`G_HPBX` wire is the `L_HPBX` wire of its spine tile, the spine's `G_VPTX`
+wire is named once per quadrant, and `G_HPRX0400` of the lower left quadrant
+is `G_LLPCLK4`). Every pip carries 50 ps:
+
+```
+USER clocks.link_pll CLKFB
+   X2/Y95/0_-1_CLKFB->0_-1_CLKFB_PLL                             50 ps
+   X2/Y95/0_-1_JCLKFB3->0_-1_CLKFB                               50 ps
+   X2/Y95/1_-1_JCLK0->0_-1_JCLKFB3                               50 ps
+   X3/Y94/0_0_G_HPBX0400->0_0_JCLK0                              50 ps
+   X13/Y94/0_0_G_VPTX0400->0_0_L_HPBX0400                        50 ps
+   X12/Y70/0_0_G_HPRX0400->0_0_G_VPTX0400                        50 ps
+   X67/Y70/-67_-70_G_HPFE0300->-67_-70_G_LLPCLK4                 50 ps
+   X3/Y46/-3_-46_G_CLKO_LDCC3->-3_-46_G_HPFE0300                 50 ps
+   total 400 ps
+USER link_data_p[2]$tr_io$IOL CLK
+   X0/Y83/1_0_JCLK0->0_0_JCLKA_IOLOGIC                           50 ps
+   X1/Y83/0_0_G_HPBX0400->0_0_JCLK0                              50 ps
+   X13/Y83/0_0_G_VPTX0400->0_0_L_HPBX0400                        50 ps
+   (the same four pips up to the buffer)
+   total 300 ps
+```
+
+The other three lanes take 300 ps the same way from rows 85, 86 and 88. The
+lanes and the feedback share everything up to the spine in column 13, and
+from the row branch the feedback has 200 ps against the lanes' 100 ps. So
+CLKFB's last arcs are not 0 ps, and `g` = 300 − 400 ps = −0.1 ns, not the
++0.1 ns that 100 ps into the registers and 0 ps into CLKFB would give.
+
+### Fix
+
+With `p` = 0.437 + 0.05 + 0.1 = 0.587 ns, `I` = 0.437 + 0.25 − 0.1 = 0.587 ns
+and the jitter added to the skew (`e1` = −1.4 ns, `e2` = 1.4 ns), the balanced
+delay is 0.587 − 0.641 = −0.054 ns, so the lanes go to 0 steps. The delay
+lines stay in the lanes for a trim on the board.
+
+| Figure or setting | Before | After |
+|---|---|---|
+| link row `p`, `tS`, `tH` | 0.487, 0.792, −0.290 ns | 0.587, 0.892, −0.390 ns |
+| `g` | 0 (assumed) | −0.1 ns (routed pips) |
+| `I` | 0.687 ns | 0.587 ns |
+| `e1`, `e2` | −1.5, 1.5 ns | −1.4, 1.4 ns (jitter counted) |
+| `INPUT_DELAY_STEPS` | 6 | 0 |
+| link, rising edges, setup and hold | 1.13 ns, 1.14 ns | 0.99 ns, 1.10 ns |
+| link, falling edges | 0.93 ns, 0.94 ns | 0.79 ns, 0.90 ns |
+| link closes for `g` | −0.93 to 0.93 ns | −0.89 to 0.80 ns |
+| settings with all four margins positive | 0 to 39 steps | 0 to 28 steps |
+| 6 steps with the new figures, falling edges | | 0.63 ns, 1.03 ns |
+| 40 steps with the new figures, falling edges | | −0.30 ns, 1.80 ns |
+
+Without the jitter the new figures would give 0.89 ns and 1.00 ns at the
+falling edges at 0 steps.
+
+| File | Change |
+|---|---|
+| `rtl/link/link_receiver.v` | `INPUT_DELAY_STEPS` 0, comment on the feedback |
+| `tb/models/front_end_link_model.v` | `LANE_SKEW_PS` 600 (0.5 + 0.1 ns), `CAPTURE_INSERTION_PS` 587, `PAD_SHORTEST_PS` and `PAD_LONGEST_PS` 587, `LINK_CLOCK_DUTY_PS` 200. A clock that is not late is set without a forked delay |
+| `doc/io_timing.rst` | routed global figures, `g` out of the assumed table, link rows, link section, model table and CI defaults |
+| `doc/units/link_receiver.rst`, `doc/design_review.rst` | the new setting and margins (finding 27) |
+
+The first `sim-ci` failed all 41 cases at once with `%Error-ZERODLY:
+tb/tb_top.v:9: Design Verilated with '--no-sched-zero-delay', but #0 delay
+executed at runtime`. With the insertion equal to the shortest buffer delay
+the model's clock lateness is 0, and the forked `#(CLOCK_LATE_PS)` became a
+`#0`. The model now sets such a clock directly.
+
+### Runs
+
+Every run used an export of commit bb44e27 with this record's files, each
+variant in its own copy and build folder. The routed arcs were also read on
+an export of bb44e27 alone.
+
+| Run | Command or edit | Result |
+|---|---|---|
+| place and route of bb44e27, seed 2 | `make pnr` | every clock met (core 131.4 MHz, link 179.4 MHz), 0 hold violations, 141 of 141 pads registered, 75 of 75 crossing rows met, 12 min 24 s |
+| routed arcs | `nextpnr-ecp5 --json routed.json --run` with a script that sums the pips of each arc, across the global router's unbound wires | lanes 300 ps, CLKFB 400 ps; INDD to DI 100 ps in all 9 delayed inputs; timing gives 0 ps to both global arcs |
+| lint | `make lint` | no warning |
+| clock plan | `make clock-check` | `3 PLLs, 1 global buffers, 3 LPF frequencies and 5 clocks agree with the clock plan` |
+| link receiver unit test | `make -f tb/unit/link_receiver/unit.mk unit-link-receiver` | 55,326 of 55,326 events, margins 545 and 1,653 ps at its own 20 steps |
+| the same at 0 steps | `LINK_UNIT_VFLAGS` with `-DLANE_DELAY_STEPS=0` | 55,326 of 55,326 events, 1,095 and 1,203 ps |
+| every top-level case, first try | `make -f tb/sim.mk sim-ci BUILD=... SIM_JOBS=8` | 0 passed, 41 failed, `%Error-ZERODLY` (above) |
+| every top-level case | the same with the fixed model | `sim-ci: 41 passed, 0 failed`, 7 min 42 s, 35.0 M core cycles, 12,319 a second summed over the cases |
+| bad lane setting | `INPUT_DELAY_STEPS = 40`, `two_ping_basic` | `IDDRX1F tb_top.dut.link.capture[0].pad_register.violation: ERROR setup of D at a falling edge is 99 ps, the budget needs 405 ps` |
+| rising edges at their own corner | `LINK_CLOCK_DUTY_PS(0)` in `tb_top.v`, `two_ping_basic` | passed, 994 and 1,102 ps at the link's rising and falling edges |
+| place and route, seed 2 | `make pnr` | the same figures as bb44e27; the configuration differs only in `DEL_VALUE 0000110` becoming `0000000` in the four link cells |
+| place and route, seed 1 | `make build/pnr/1/routed.json SEED=1`, `flow/report_pnr.py` | every clock met, core 128.3 MHz, 0 hold violations, 141 of 141 pads registered; lanes 300 ps and CLKFB 400 ps through the same spine and rows |
+
+Least margins over the 41 cases:
+
+| Registers | Setup | Hold |
+|---|---|---|
+| link, falling edges, 164 register runs | 794 ps | 902 ps |
+| link, rising edges, 164 register runs | 1,194 ps | 1,302 ps |
+| RGMII receive, cases at an exact duty cycle | 512 ps | 1,271 ps |
+| RGMII receive, `rx_clock_short_high` and `rx_clock_short_low` | 512 ps | 511 ps |
+| PHY transmit capture, 41 runs | 590 ps | 210 ps |
+
+The budget gives 0.795 ns and 0.903 ns at the falling edges. The rising
+edges show the budget's 0.995 ns and 1.103 ns plus the 0.2 ns by which the
+model lengthens their bits.
+
+### Not checked
+
+The 50 ps of each pip is nextpnr's figure for the clock network, not a
+device figure, so the real `g` is unknown. The setting closes for `g` from
+−0.89 ns to 0.80 ns. The jitter figure and the share of it that the PLL
+follows are assumed, because the PLL's loop bandwidth was not read from any
+source. Nothing was tried on a device or a board. The netlist smoke test, the
+four-state run and the model self-tests were not run, and the link self-test
+takes the front-end model's new defaults. The link receiver unit test keeps
+its own default of 20 steps and its centred clock, so only the 0-step run
+above and the top-level cases run the built setting. The clock and reset plan
+still gives the link clock about 0.69 ns behind its pin.
