@@ -6,7 +6,10 @@
 // A port that reads a word in the same clock edge as the other port writes
 // it gets unknown data, because yosys's RAM library for the device promises
 // nothing for that case. Verilator turns the unknown into a random value, so
-// a design that depends on such a read should fail its checks.
+// a design that depends on such a read should fail its checks. To show that
+// no such read is used, two runs give it the old word and the inverted old
+// word, and the hash of every flip-flop and block RAM word of the netlist
+// must be the same in both.
 `timescale 1ps/1ps
 `default_nettype none
 
@@ -243,72 +246,189 @@ module DP16KD (
     wire same_word = word_a == word_b && shift_a == shift_b;
 
     reg  [35:0] latch_a, latch_b, output_a, output_b;
-    reg         reported_a = 1'b0, reported_b = 1'b0;
+
+    // collision data and the state hash runs
+    //   +dp16kd_collision=old       the word before the write, as the RTL reads it
+    //   +dp16kd_collision=inverted  that word inverted
+    //   +dp16kd_collision_match=TEXT  only in RAMs whose path contains TEXT, old elsewhere
+    //   +dp16kd_collision_skip=TEXT   old in RAMs whose path contains TEXT
+    //   +dp16kd_log_collisions      print every colliding read, not only the first
+    //   +dp16kd_invert_read=TEXT +dp16kd_invert_after_us=T +dp16kd_invert_reads=N
+    //                               invert N plain reads (1 if not given) of a matching RAM from T
+    //   +signature_interval_us=N    print the state hash every N us
+    string           collision_mode = "unknown";
+    string           collision_match = "";
+    bit              log_collisions = 1'b0;
+    string           invert_match = "";
+    longint          invert_after = 0;
+    longint          invert_left = 1;
+    bit              invert_done = 1'b0;
+    longint unsigned owner;
+    longint          collisions_a = 0, collisions_b = 0;
+    longint          first_a = -1, first_b = -1, last_a = -1, last_b = -1;
+    bit              reporter = 1'b0;
+
+    initial begin
+        longint interval_us;
+        owner = netlist_signature::name_hash($sformatf("%m"));
+        void'($value$plusargs("dp16kd_collision=%s", collision_mode));
+        if (collision_mode != "unknown" && collision_mode != "old" && collision_mode != "inverted")
+            $fatal(1, "DP16KD: +dp16kd_collision=%0s is not unknown, old or inverted", collision_mode);
+        if ($value$plusargs("dp16kd_collision_match=%s", collision_match) &&
+                !contains($sformatf("%m"), collision_match))
+            collision_mode = "old";
+        if ($value$plusargs("dp16kd_collision_skip=%s", collision_match) &&
+                contains($sformatf("%m"), collision_match))
+            collision_mode = "old";
+        log_collisions = $test$plusargs("dp16kd_log_collisions");
+        if ($value$plusargs("dp16kd_invert_read=%s", invert_match)) begin
+            void'($value$plusargs("dp16kd_invert_after_us=%d", invert_after));
+            void'($value$plusargs("dp16kd_invert_reads=%d", invert_left));
+            invert_after = invert_after * 1_000_000;
+            if (!contains($sformatf("%m"), invert_match))
+                invert_done = 1'b1;
+        end else begin
+            invert_done = 1'b1;
+        end
+        if (!netlist_signature::reporter_taken) begin
+            netlist_signature::reporter_taken = 1'b1;
+            reporter = 1'b1;
+            if ($value$plusargs("signature_interval_us=%d", interval_us) && interval_us > 0)
+                forever begin
+                    #(interval_us * 1_000_000);
+                    $display("[%0t] netlist state %016h", $time, netlist_signature::state);
+                end
+        end
+    end
+
+    function automatic bit contains(input string text, input string part);
+        for (int index = 0; index + part.len() <= text.len(); index++)
+            if (text.substr(index, index + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // the word a colliding read returns
+    function automatic [35:0] collision_word(input [35:0] old_word);
+        if (collision_mode == "old")
+            return old_word;
+        if (collision_mode == "inverted")
+            return ~old_word;
+        return 36'bx;
+    endfunction
+
+    function automatic [35:0] planted(input [35:0] word);
+        if (invert_done || $time < invert_after)
+            return word;
+        invert_left = invert_left - 1;
+        invert_done = invert_left <= 0;
+        if (invert_done)
+            $display("[%0t] DP16KD %m: last read inverted for the state check", $time);
+        return ~word;
+    endfunction
+
+    final begin
+        if (collisions_a > 0)
+            $display("DP16KD %m: port A read %0d words in the edge that port B wrote them, first at %0d ps, last at %0d ps",
+                     collisions_a, first_a, last_a);
+        if (collisions_b > 0)
+            $display("DP16KD %m: port B read %0d words in the edge that port A wrote them, first at %0d ps, last at %0d ps",
+                     collisions_b, first_b, last_b);
+        if (reporter)
+            $display("netlist state %016h after %0d changes", netlist_signature::state,
+                     netlist_signature::changes);
+    end
 
     // port A
-    always @(posedge clock_a or posedge async_reset_a) begin
+    always @(posedge clock_a or posedge async_reset_a) begin : port_a
+        reg [35:0] next_latch;
+        reg [17:0] next_word;
+        reg [17:0] next_high;
         rise_a = $time;
+        next_latch = latch_a;
         if (async_reset_a || sync_reset_a) begin
-            latch_a  <= 36'd0;
+            next_latch = 36'd0;
             output_a <= 36'd0;
         end else begin
             if (CEA && select_a) begin
                 if (WIDE) begin
                     if (WEA) begin
-                        memory[word_a]         <= (memory[word_a] & ~write_mask_a) | (data_a & write_mask_a);
-                        memory[word_a + 10'd1] <= (memory[word_a + 10'd1] & ~write_mask_high) |
-                                                  (data_b & write_mask_high);
+                        next_word = (memory[word_a] & ~write_mask_a) | (data_a & write_mask_a);
+                        next_high = (memory[word_a + 10'd1] & ~write_mask_high) | (data_b & write_mask_high);
+                        netlist_signature::change(owner + {54'd0, word_a},
+                                                  {28'd0, memory[word_a + 10'd1], memory[word_a]},
+                                                  {28'd0, next_high, next_word});
+                        memory[word_a]         <= next_word;
+                        memory[word_a + 10'd1] <= next_high;
                     end
                 end else if (WEA) begin
-                    memory[word_a] <= (memory[word_a] & ~write_mask_a) | (placed_a & write_mask_a);
+                    next_word = (memory[word_a] & ~write_mask_a) | (placed_a & write_mask_a);
+                    netlist_signature::change(owner + {54'd0, word_a}, {46'd0, memory[word_a]},
+                                              {46'd0, next_word});
+                    memory[word_a] <= next_word;
                     if (WRITEMODE_A == "WRITETHROUGH")
-                        latch_a <= {18'd0, data_a & read_mask_a};
+                        next_latch = {18'd0, data_a & read_mask_a};
                     else if (WRITEMODE_A == "READBEFOREWRITE")
-                        latch_a <= {18'd0, (memory[word_a] >> shift_a) & read_mask_a};
+                        next_latch = {18'd0, (memory[word_a] >> shift_a) & read_mask_a};
                 end else if (writing_b && same_word && clock_b && (rise_b == $time || fall_b >= rise_b)) begin
-                    latch_a <= 36'bx;
-                    if (!reported_a)
+                    next_latch = collision_word({18'd0, (memory[word_a] >> shift_a) & read_mask_a});
+                    if (collisions_a == 0 || log_collisions)
                         $display("[%0t] DP16KD %m: word %0d read and written in one edge, read data unknown",
                                  $time, word_a);
-                    reported_a = 1'b1;
+                    collisions_a = collisions_a + 1;
+                    if (first_a < 0)
+                        first_a = $time;
+                    last_a = $time;
                 end else begin
-                    latch_a <= {18'd0, (memory[word_a] >> shift_a) & read_mask_a};
+                    next_latch = planted({18'd0, (memory[word_a] >> shift_a) & read_mask_a});
                 end
             end
             if (OCEA)
                 output_a <= latch_a;
         end
+        latch_a <= next_latch;
     end
 
     // port B
-    always @(posedge clock_b or posedge async_reset_b) begin
+    always @(posedge clock_b or posedge async_reset_b) begin : port_b
+        reg [35:0] next_latch;
+        reg [17:0] next_word;
         rise_b = $time;
+        next_latch = latch_b;
         if (async_reset_b || sync_reset_b) begin
-            latch_b  <= 36'd0;
+            next_latch = 36'd0;
             output_b <= 36'd0;
         end else begin
             if (CEB && select_b) begin
                 if (!WIDE && WEB) begin
-                    memory[word_b] <= (memory[word_b] & ~write_mask_b) | (placed_b & write_mask_b);
+                    next_word = (memory[word_b] & ~write_mask_b) | (placed_b & write_mask_b);
+                    netlist_signature::change(owner + {54'd0, word_b}, {46'd0, memory[word_b]},
+                                              {46'd0, next_word});
+                    memory[word_b] <= next_word;
                     if (WRITEMODE_B == "WRITETHROUGH")
-                        latch_b <= {18'd0, data_b & read_mask_b};
+                        next_latch = {18'd0, data_b & read_mask_b};
                     else if (WRITEMODE_B == "READBEFOREWRITE")
-                        latch_b <= {18'd0, (memory[word_b] >> shift_b) & read_mask_b};
+                        next_latch = {18'd0, (memory[word_b] >> shift_b) & read_mask_b};
                 end else if (writing_a && same_word && clock_a && (rise_a == $time || fall_a >= rise_a)) begin
-                    latch_b <= 36'bx;
-                    if (!reported_b)
+                    next_latch = collision_word(WIDE ? {memory[word_b + 10'd1], memory[word_b]} :
+                                                       {18'd0, (memory[word_b] >> shift_b) & read_mask_b});
+                    if (collisions_b == 0 || log_collisions)
                         $display("[%0t] DP16KD %m: word %0d read and written in one edge, read data unknown",
                                  $time, word_b);
-                    reported_b = 1'b1;
+                    collisions_b = collisions_b + 1;
+                    if (first_b < 0)
+                        first_b = $time;
+                    last_b = $time;
                 end else if (WIDE) begin
-                    latch_b <= {memory[word_b + 10'd1], memory[word_b]};
+                    next_latch = planted({memory[word_b + 10'd1], memory[word_b]});
                 end else begin
-                    latch_b <= {18'd0, (memory[word_b] >> shift_b) & read_mask_b};
+                    next_latch = planted({18'd0, (memory[word_b] >> shift_b) & read_mask_b});
                 end
             end
             if (OCEB)
                 output_b <= latch_b;
         end
+        latch_b <= next_latch;
     end
 
     // outputs, the 36-bit read shared over both ports

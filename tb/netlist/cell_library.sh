@@ -4,7 +4,7 @@ set -euo pipefail
 
 output=$1
 source_dir=$(yosys-config --datdir)/ecp5
-replaced="DP16KD TRELLIS_IO"
+replaced="DP16KD TRELLIS_FF TRELLIS_IO"
 
 mkdir -p "$output"
 for file in cells_sim.v common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh; do

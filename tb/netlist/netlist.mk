@@ -1,6 +1,7 @@
 # Gate-level smoke test: the synthesized netlist of the whole image in the top-level testbench
 #
 #   make -f tb/netlist/netlist.mk sim-netlist CASE=two_ping_basic
+#   make -f tb/netlist/netlist.mk netlist-collisions CASE=two_ping_basic
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 export TMPDIR := /tmp
@@ -11,7 +12,8 @@ NETLIST_DIR      ?= $(BUILD)/netlist
 NETLIST          := $(NETLIST_DIR)/cvl_top_netlist.v
 NETLIST_BIN      := $(NETLIST_DIR)/obj/Vtb_top
 NETLIST_CELLS    := $(NETLIST_DIR)/cells
-NETLIST_MODELS   ?= tb/netlist/DP16KD.v tb/netlist/TRELLIS_IO.v
+NETLIST_MODELS   ?= tb/netlist/netlist_signature.v tb/netlist/DP16KD.v tb/netlist/TRELLIS_FF.v \
+                    tb/netlist/TRELLIS_IO.v
 NETLIST_TIMEOUT  ?= 3600
 NETLIST_SEED     ?= 1
 NETLIST_ARGS     ?=
@@ -38,7 +40,7 @@ VERILATOR_NETLIST := verilator --binary --timing -O1 --x-assign unique --x-initi
                      -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-UNOPTFLAT \
                      $(NETLIST_DEFINES) -CFLAGS -O1 --build-jobs $(NETLIST_JOBS)
 
-.PHONY: sim-netlist netlist-synth netlist-build netlist-tools FORCE
+.PHONY: sim-netlist netlist-synth netlist-build netlist-tools netlist-collisions FORCE
 
 netlist-tools:
 	@for tool in yosys yosys-config verilator python3; do \
@@ -100,9 +102,49 @@ sim-netlist: $(NETLIST_BIN) $(NETLIST_DIR)/cases/$(CASE)/script.txt
 	awk -v start=$$start -v end=$$(date +%s.%N) -v edges=$$edges -v name=$(CASE) 'BEGIN { \
 	    printf "sim-netlist %s: %d core cycles in %.1f s, %.0f cycles/s\n", name, edges, end - start, \
 	        edges / (end - start) }'; \
-	echo "sim-netlist: $$(grep -c '] DP16KD ' $$folder/sim.log || true) block RAMs read a word while it was written, see sim.log"; \
+	echo "sim-netlist: $$(grep -c '^DP16KD .* words in the edge' $$folder/sim.log || true) block RAM ports read a word in the edge that wrote it, $$(sed -n 's/^DP16KD \([^ ]*\): port.*/\1/p' $$folder/sim.log | sort -u | wc -l) block RAMs, see sim.log"; \
 	python3 -m model.check $$folder > $$folder/check.log 2>&1 \
 	    || { cat $$folder/check.log; echo "sim-netlist $(CASE): FAIL in the model check"; exit 1; }; \
 	tail -1 $$folder/check.log; echo "sim-netlist $(CASE): PASS"
+
+# A colliding read must not change the netlist's state. The case runs with
+# the old word and with the inverted old word on every colliding read. The
+# hash of every flip-flop and block RAM word is compared every 10 us, and
+# the observations and the final state must be equal. A state that differs
+# for a while and then agrees again held the read word only in registers
+# that the logic overwrote. COLLISION_ARGS plants a difference.
+COLLISION_DIR  ?= $(NETLIST_DIR)/collisions
+COLLISION_ARGS ?=
+
+netlist-collisions: $(NETLIST_BIN) $(NETLIST_DIR)/cases/$(CASE)/script.txt
+	@pids=""; for mode in old inverted; do \
+	    folder=$(COLLISION_DIR)/$(CASE)_$$mode; rm -rf $$folder; mkdir -p $(COLLISION_DIR); \
+	    cp -r $(NETLIST_DIR)/cases/$(CASE) $$folder; \
+	    rm -f $$folder/observed.txt $$folder/check.log; \
+	    extra=$$([ $$mode = inverted ] && echo "$(COLLISION_ARGS)" || true); \
+	    timeout -k 10 $(NETLIST_TIMEOUT) $(NETLIST_BIN) +case=$$folder +verilator+seed+$(NETLIST_SEED) \
+	        +verilator+rand+reset+2 +sram_seed=$(NETLIST_SEED) +dp16kd_collision=$$mode \
+	        +signature_interval_us=10 $$extra $(NETLIST_ARGS) > $$folder/sim.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	old=$(COLLISION_DIR)/$(CASE)_old; inverted=$(COLLISION_DIR)/$(CASE)_inverted; \
+	for folder in $$old $$inverted; do \
+	    grep -q '^netlist state ' $$folder/sim.log \
+	        || { tail -20 $$folder/sim.log; echo "netlist-collisions: no final state in $$folder/sim.log"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || { echo "netlist-collisions $(CASE): FAIL, a run did not finish"; exit 1; }; \
+	grep '^DP16KD .* words in the edge' $$old/sim.log | sed 's/^/netlist-collisions: /'; \
+	paste <(grep '^\[.*netlist state ' $$old/sim.log) <(grep '^\[.*netlist state ' $$inverted/sim.log) \
+	    | awk '{ if ($$4 != $$8) { differ++; if (first == "") first = $$1; last = $$1 } } \
+	           END { printf "netlist-collisions: state differs at %d of %d samples", differ, NR; \
+	                 if (differ) printf ", from %s to %s", first, last; print "" }'; \
+	echo "netlist-collisions: old      $$(grep '^netlist state ' $$old/sim.log)"; \
+	echo "netlist-collisions: inverted $$(grep '^netlist state ' $$inverted/sim.log)"; \
+	[ "$$(grep '^netlist state ' $$old/sim.log | cut -d' ' -f3)" = "$$(grep '^netlist state ' $$inverted/sim.log | cut -d' ' -f3)" ] \
+	    || { echo "netlist-collisions $(CASE): FAIL, the final state differs"; exit 1; }; \
+	cmp $$old/observed.txt $$inverted/observed.txt \
+	    || { echo "netlist-collisions $(CASE): FAIL, the observations differ"; exit 1; }; \
+	echo "netlist-collisions $(CASE): PASS, no colliding read changed the final state or the observations"
 
 FORCE:

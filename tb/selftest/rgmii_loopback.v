@@ -28,9 +28,16 @@ module rgmii_loopback (
                         .D1(falling[index] & gate[index]), .Q(out_pins[index]));
     end
 
-    wire clock_launched;
+    // The forwarded clock starts four cycles late. Until its first edge the
+    // DDR register holds its power-up state, which can give the PHY a short
+    // first pulse.
+    wire      clock_launched;
+    reg [3:0] clock_start = 4'd0;
 
-    ODDRX1F clock_out (.SCLK(rx_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(clock_launched));
+    always @(posedge rx_clock)
+        clock_start <= {clock_start[2:0], 1'b1};
+
+    ODDRX1F clock_out (.SCLK(rx_clock), .RST(1'b0), .D0(clock_start[3]), .D1(1'b0), .Q(clock_launched));
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(`RGMII_CLOCK_DELAY_STEPS)) clock_delay (
         .A(clock_launched), .Z(tx_clock));
 

@@ -71,10 +71,13 @@ module cvl_top (
         void'($value$plusargs("stub_trigger_shift=%d", trigger_shift));
     end
 
-    // A ping start comes with its trigger, or once both banks are ready
-    // when the trigger came during an SRAM reset. +stub_start_late=N
-    // delays such a start by N cycles.
-    wire [1:0] bank_ready = {2{!sram_reset}};
+    // A ping start comes with its trigger. A trigger that came during an
+    // SRAM reset starts its ping three cycles after both banks are ready,
+    // because the image registers the banks' ready, the sequencer's copy of
+    // it and the start decision. +stub_start_late=N adds N cycles.
+    reg  [1:0] bank_ready = 2'b00;
+    reg  [1:0] ready_in = 2'b00;
+    reg        start_go = 1'b0;
     reg        ping_start = 1'b0;
     reg        start_due = 1'b0;
     integer    start_wait = 0;
@@ -88,17 +91,20 @@ module cvl_top (
         else if (core_edges == 30960 + trigger_shift || core_edges == 150960 + trigger_shift)
             fe_trigger_p <= 1'b0;
 
-        ping_start <= 1'b0;
+        bank_ready <= {2{!sram_reset}};
+        ready_in <= bank_ready;
+        start_go <= 1'b0;
+        ping_start <= start_go;
         if (core_edges == 30000 + trigger_shift || core_edges == 150000 + trigger_shift) begin
-            if (bank_ready == 2'b11)
+            if (ready_in == 2'b11)
                 ping_start <= 1'b1;
             else begin
                 start_due <= 1'b1;
                 start_wait <= start_late;
             end
-        end else if (start_due && bank_ready == 2'b11) begin
+        end else if (start_due && ready_in == 2'b11) begin
             if (start_wait == 0) begin
-                ping_start <= 1'b1;
+                start_go <= 1'b1;
                 start_due <= 1'b0;
             end else begin
                 start_wait <= start_wait - 1;
@@ -285,10 +291,17 @@ module cvl_top (
                         .D1(second_half[index]), .Q(transmit_pins[index]));
     end
 
-    // the forwarded clock is delayed behind the data as the image's is
-    wire clock_launched;
+    // The forwarded clock is delayed behind the data as the image's is. It
+    // starts four cycles late, because until its first edge the DDR register
+    // holds its power-up state, which can give the PHY a short first pulse.
+    wire      clock_launched;
+    reg [3:0] clock_start = 4'd0;
 
-    ODDRX1F clock_out (.SCLK(rgmii_rx_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(clock_launched));
+    always @(posedge rgmii_rx_clock)
+        clock_start <= {clock_start[2:0], 1'b1};
+
+    ODDRX1F clock_out (.SCLK(rgmii_rx_clock), .RST(1'b0), .D0(clock_start[3]), .D1(1'b0),
+                       .Q(clock_launched));
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(`RGMII_CLOCK_DELAY_STEPS)) clock_delay (
         .A(clock_launched), .Z(rgmii_tx_clock));
     assign {rgmii_tx_control, rgmii_tx_data} = transmit_pins;

@@ -168,3 +168,57 @@ sim-coverage: 4373 of 4486 rtl lines, 97.5 %
 
 Every unit is above 90 %. The four-state Icarus run was not repeated on this
 RTL.
+
+## Self-test and four-state run on the landing RTL
+
+Both were run on copies of two trees: commit 5f05fc9, which brought the
+faster board models, and commit f1bd9a8, which adds the I/O and timing
+changes after it. The results below are those of f1bd9a8 unless a row says
+otherwise.
+
+`make -f tb/sim.mk tb-selftest` builds again. The testbench reaches the
+flash agent only for `update_image`, so the stand-in's missing `boot_state`
+no longer matters. Two faults of the stand-in were left:
+
+- Since commit 64e4215 the testbench wants a ping start that waited for an
+  SRAM reset exactly three cycles after both banks are ready, as the image
+  registers the ready, the sequencer's copy of it and the start decision.
+  The stand-in started in the first ready cycle, and `top_resets` stopped
+  with `ERROR ping start 0 core edges after both banks were ready`. It now
+  registers the same three stages.
+- Since the PHY model checks the transmit clock's high and low times, every
+  run of the stand-in and the PHY loopback failed with
+  `phy: ERROR transmit clock low for 3724 ps, less than 3884 ps` at 5.8 ns.
+  Before its first clock edge the forwarding DDR register shows its
+  power-up state, which made a short first pulse. Both now start the
+  forwarded clock four cycles after the receive clock.
+
+| Run | Result |
+|---|---|
+| 5f05fc9, stand-in as committed | 36 passed, 1 failed (`top_resets`) |
+| 5f05fc9, three stages in the stand-in | 37 passed, 0 failed, 3 min 37 s |
+| f1bd9a8, three stages only | 25 passed, 12 failed (`phy`, the ten `top` runs that should pass, and `top_trigger_shift`, which failed without its message) |
+| f1bd9a8, both fixes | 37 passed, 0 failed, 2 min 54 s |
+| f1bd9a8 and 5f05fc9, one 5b/6b entry of the line code model wrong (D.11 sent as D.19) | 35 passed, 2 failed: `line_code` (`D11.7 RD+ gives 1100101000`) and `link` |
+
+`top_resets_late_start` (`+stub_start_late=5`) fails as it must, with the
+start 8 edges after both banks were ready.
+
+`make -f tb/sim.mk sim-four-state` compiles in Icarus on both trees, since
+`ping_interval` is declared before its first use in the sequencer. It
+passed on f1bd9a8 in 61 s with the build (1 min 47 s on 5f05fc9 on a more
+loaded machine). No control output was unknown from 20 µs to the end of the
+40 µs run. The same run with `+unknown_check_us=0` failed as it must, at
+220 ns:
+
+```
+[220000] tb: ERROR unknown control output 00x00000000000000000000110010000x000...
+```
+
+The Icarus log also shows `VVP ERROR: %cmp/u operand width mismatch` at the
+first script step. Icarus compares a string with `case` labels of other
+lengths as an empty vector, so the argument count of a step is not checked
+there. The step runs anyway, and the run passes. With the three `case`
+statements on step and event names in `tb/tb_top.v` written as comparisons,
+a copy of 5f05fc9 ran without the message and passed as well. That change
+is not in the tree.

@@ -112,7 +112,7 @@ Figures that stand for board parts are assumed, not taken from a data sheet: the
 | `top` | `tb_top` against a stand-in top level logs triggers at the stand-in's own core edges, PPS edges exactly 12,000 edges apart and every payload | triggers moved by one edge, an unknown step, a script with no `end` |
 | `top_anchors` | a script with `wait_triggers`, `after_us`, `wait_pps`, `pps_glitch` and `pps_stop` runs to its end | a step whose anchor has passed (`top_late_step`), a trigger that never comes (`top_trigger_timeout`), a step with too few arguments |
 | `top_power` | two reconfigurations pulled by the stand-in and a power cycle give the boot and PROGRAMN lines golden, update, golden, golden with no reset line, and every run sees the configuration flag set | a third reconfiguration |
-| `top_resets` | an SRAM reset held over a ping start gives a start at most two cycles after both banks are ready, a link reset request and a receive reset give their reset lines, and a host frame starts in the first receive cycle after the receive reset | a start five cycles late |
+| `top_resets` | an SRAM reset held over a ping start gives a start exactly three cycles after both banks are ready, a link reset request and a receive reset give their reset lines, and a host frame starts in the first receive cycle after the receive reset | a start five cycles late |
 | `top_hold` | holds forced in the cycle of a ping start and in the cycle before it get the stand-in's statuses 0 and 4 | an answer after ten cycles |
 | `top_register` | a register read forced in the first cycle after a core reset waits for the stand-in's load and returns its value | a register bus that never answers |
 | `top_flash` | the flash content from `flash.mem`, and an erase and a program sent by the stand-in through `USRMCLK`, are counted and dumped | a program command one bit short |
