@@ -156,6 +156,7 @@ sim-four-state: $(FOUR_STATE_DIR)/tb_top.vvp $(BUILD)/cases/$(FOUR_STATE_CASE)/s
 	timeout -k 10 $(SIM_TIMEOUT) vvp $< +case=$(FOUR_STATE_DIR)/case +sram_fill_x \
 	    +stop_us=$(FOUR_STATE_US) +unknown_check_us=$(FOUR_STATE_CHECK_US) \
 	    > $(FOUR_STATE_DIR)/sim.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/sim.log; exit 1; }
+	! grep "VVP ERROR" $(FOUR_STATE_DIR)/sim.log
 	grep "tb: PASS" $(FOUR_STATE_DIR)/sim.log
 
 tb-selftest:

@@ -1022,25 +1022,21 @@ module tb_top;
     // script
 
     function automatic longint event_count(input string name);
-        case (name)
-            "trigger":       return triggers;
-            "PPS":           return pps_edges;
-            "boot":          return boots;
-            "flash erase":   return flash_erases;
-            "flash program": return flash_programs;
-            default:         return readbacks;
-        endcase
+        if (name == "trigger")       return triggers;
+        if (name == "PPS")           return pps_edges;
+        if (name == "boot")          return boots;
+        if (name == "flash erase")   return flash_erases;
+        if (name == "flash program") return flash_programs;
+        return readbacks;
     endfunction
 
     function automatic longint event_time(input string name, input integer index);
-        case (name)
-            "trigger":       return trigger_time[index];
-            "PPS":           return pps_time[index];
-            "boot":          return boot_time[index];
-            "flash erase":   return flash_erase_time[index];
-            "flash program": return flash_program_time[index];
-            default:         return readback_time[index];
-        endcase
+        if (name == "trigger")       return trigger_time[index];
+        if (name == "PPS")           return pps_time[index];
+        if (name == "boot")          return boot_time[index];
+        if (name == "flash erase")   return flash_erase_time[index];
+        if (name == "flash program") return flash_program_time[index];
+        return readback_time[index];
     endfunction
 
     // Waits until `count` events have been seen, or fails after the time-out.
@@ -1197,16 +1193,16 @@ module tb_top;
         argument[0] = first;
         argument[1] = second;
         argument[2] = third;
-        case (step)
-            "end", "pps_stop", "first_link_frame", "first_access_sram":
-                needed = 0;
-            "flash_dump", "domain_reset_hold":
-                needed = 2;
-            "poll", "send_at_reset_end", "hold_at_start":
-                needed = 3;
-            default:
-                needed = 1;
-        endcase
+        // Icarus compares a string with case labels of another length as an
+        // empty vector, so the step names are compared one by one.
+        if (step == "end" || step == "pps_stop" || step == "first_link_frame" || step == "first_access_sram")
+            needed = 0;
+        else if (step == "flash_dump" || step == "domain_reset_hold")
+            needed = 2;
+        else if (step == "poll" || step == "send_at_reset_end" || step == "hold_at_start")
+            needed = 3;
+        else
+            needed = 1;
         if (fields - 1 < needed) begin
             if (fields < 2)
                 $fatal(1, "tb: script line %0d has no argument", line_number);

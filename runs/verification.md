@@ -222,3 +222,14 @@ there. The step runs anyway, and the run passes. With the three `case`
 statements on step and event names in `tb/tb_top.v` written as comparisons,
 a copy of 5f05fc9 ran without the message and passed as well. That change
 is not in the tree.
+
+## Icarus errors fail the four-state run
+
+Icarus 13 compares a string with `case` labels of another length as an empty
+vector, and printed `VVP ERROR: %cmp/u operand width mismatch` at the first
+script step of the four-state run, which still ended in `tb: PASS`. The step
+names and event names of `tb_top.v` are now compared with `if` chains, and
+`sim-four-state` fails on any `VVP ERROR` line. On a copy of the working tree
+after commit 306978c, `sim-four-state` passed with no such line, and
+`sim-ci` passed 41 of 41 cases (10 min 57 s, eight at a time). With the old
+`tb_top.v` and the new check, `sim-four-state` failed on the error line.
