@@ -655,6 +655,13 @@ Cases
    * - ``flash_command_during_load``
      - a register write and a flash read that arrive during the start-up load
      - the host's value stays, the read runs after the load
+   * - ``rx_clock_short_high``
+     - two pings with host commands, the PHY's receive clock high for 3.24 ns
+       (``+phy_rx_high_ps=3240``), the shortest RGMII allows
+     - every reply and report, and the receive registers' setup and hold
+   * - ``rx_clock_short_low``
+     - the same with the receive clock low for 3.24 ns
+     - the same
 
 On the integrated image every case passes. ``readback_sram_reset`` failed
 until the pads kept output enable on through an SRAM reset for the reads

@@ -49,3 +49,22 @@ third to a quarter of the speed before this round, because of the new pin
 models' setup and hold checks. After this run, the number of cases that
 `sim-ci` runs side by side was raised from 6 to 12, which the fifteen cores
 of this machine allow when nothing else runs; that setting was not timed.
+
+## CI of commit a0617dc
+
+`.ci/run` was run again from a fresh clone of commit a0617dc with an empty
+HOME, on this machine while it was routing two images and building other
+simulations (load 4 to 12). The CI run of the previous landing, commit
+28bb21f, had taken 828 s.
+
+```
+240 passed in 199.70s (0:03:19)
+plant-check: 4 of 4 active rows caught in 375 s
+sim-ci: 41 passed, 0 failed
+sim-ci: 0 of the failures are listed misses, 0 listed misses passed
+ci: finished in 559 s
+```
+
+The run passed in 9 min 19 s. The 41 cases ran twelve at a time with the
+faster board models, and the planted faults ran beside them. The cases ran
+at 5,800 to 10,400 core cycles a second.

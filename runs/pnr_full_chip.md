@@ -343,3 +343,38 @@ same placement seed, because the netlist changed. On every seed all 141 SRAM
 and RGMII pads kept their registers in the I/O cells, nextpnr's hold analysis
 listed 0 violations in 5 clocks, and `flow/crossings.py` found every crossing
 within its bound. The image uses 30,238 LUT4 and carry halves.
+
+## Run 10: link PLL feedback through the global network, transmit delay lines, seeds 1 to 4
+
+The link PLL now drives `link_clock` through an explicit DCCA and takes its
+feedback from that buffer, and every RGMII transmit data and control pin has
+a delay line at 0 steps beside the clock pin's. The tree of commit bb44e27
+was synthesized once and routed on seeds 1 to 4 side by side with
+`make pnr-seeds` (54 minutes in all). Every seed met every clock.
+
+| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clock | 120 | 128.3 | 131.4 | 123.6 | 129.8 |
+| sram_clock | 100 | 127.9 | 132.4 | 141.5 | 131.0 |
+| link_clock | 125 | 160.3 | 179.4 | 178.8 | 167.4 |
+| tx_clock | 125 | 160.6 | 171.6 | 159.8 | 167.5 |
+| rx_clock | 125 | 161.8 | 166.8 | 154.1 | 154.6 |
+
+Seeds 1, 2 and 4 routed in about 10 minutes each. Seed 3 took 43 minutes of
+routing (2,598 s in Router1), with congestion that cleared slowly after the
+100,000th iteration, and still met every clock. On every seed all 141 SRAM
+and RGMII pads kept their registers in the I/O cells, `flow/crossings.py`
+found every crossing within its bound, and each report gives:
+
+```
+Hold: nextpnr's post-route analysis checked every register input against its own clock in 5 clocks and listed 0 violations, with 0 related clock pairs.
+```
+
+The link clock is now reported under its own net name (`link_clock`), as
+the DCCA is part of the netlist. The image uses 30,226 LUT4 and carry
+halves, 21,402 flip-flops, 120 EBR and 104 MULT18X18D.
+
+The next commit, a0617dc, set the link lanes' delay from 6 steps to 0 and
+changed comments. A route of that tree on seed 2 gave a configuration that
+differs from this run's seed 2 only in the four link `DEL_VALUE` words
+(`runs/io_capture.md`).
