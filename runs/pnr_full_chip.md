@@ -375,6 +375,16 @@ the DCCA is part of the netlist. The image uses 30,226 LUT4 and carry
 halves, 21,402 flip-flops, 120 EBR and 104 MULT18X18D.
 
 The next commit, a0617dc, set the link lanes' delay from 6 steps to 0 and
-changed comments. A route of that tree on seed 2 gave a configuration that
-differs from this run's seed 2 only in the four link `DEL_VALUE` words
-(`runs/io_capture.md`).
+changed comments. `make pnr` on that tree (the RTL that lands, seed 2, 16 min
+with synthesis) gave the same clock figures as seed 2 above, 0 hold
+violations, 141 of 141 registered pads and every crossing within its bound,
+and a configuration that differs from this run's seed 2 only in the four
+link lanes' words:
+
+```
+< word: IOLOGICA.DELAY.DEL_VALUE 0000110
+---
+> word: IOLOGICA.DELAY.DEL_VALUE 0000000
+```
+
+`runs/placement.png` is that route.
