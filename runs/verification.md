@@ -233,3 +233,27 @@ names and event names of `tb_top.v` are now compared with `if` chains, and
 after commit 306978c, `sim-four-state` passed with no such line, and
 `sim-ci` passed 41 of 41 cases (10 min 57 s, eight at a time). With the old
 `tb_top.v` and the new check, `sim-four-state` failed on the error line.
+
+## Line coverage of the landing tree
+
+`make -f tb/sim.mk sim-coverage SIM_JOBS=12` on a copy of commit 20968e2
+ran all 41 cases with line coverage (41 passed, 8 min 23 s):
+
+```
+sim-coverage: rtl/bin       100 of   100 lines, 100.0 %
+sim-coverage: rtl/common     68 of    68 lines, 100.0 %
+sim-coverage: rtl/flash     550 of   554 lines,  99.3 %
+sim-coverage: rtl/host      954 of   984 lines,  97.0 %
+sim-coverage: rtl/link      452 of   492 lines,  91.9 %
+sim-coverage: rtl/mac       343 of   343 lines, 100.0 %
+sim-coverage: rtl/quant     285 of   288 lines,  99.0 %
+sim-coverage: rtl/seq       599 of   620 lines,  96.6 %
+sim-coverage: rtl/solve     609 of   613 lines,  99.3 %
+sim-coverage: rtl/sram      362 of   369 lines,  98.1 %
+sim-coverage: rtl/top        69 of    69 lines, 100.0 %
+sim-coverage: 4391 of 4500 rtl lines, 97.6 %
+```
+
+Every unit stays above the 90 % of the sign-off, and the link receiver is
+again the lowest. The uncovered lines were not listed one by one for this
+run.
