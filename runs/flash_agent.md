@@ -213,3 +213,25 @@ The top-level cases were not run, because the flash images of the top-level
 testbench come from the model's copy writer, which changes to the new format
 separately. A load of two copies with `N = 16,380` (about 4.5 million cycles)
 was not simulated. The MISO budget and hold remain as above.
+
+## make bitstream on the landing RTL
+
+`make bitstream` was run on commit a0617dc, in the build folder of the
+committed seed's route (`runs/pnr_full_chip.md`, run 10). The update image
+was synthesized with `UPDATE_IMAGE` set and routed on seed 2 in 17 minutes,
+and it met every clock:
+
+```
+| core (`$glbnet$core_clock`) | 120.0 | 127.1 | met |
+| ethernet rx (`$glbnet$rgmii_rx_clock$TRELLIS_IO_IN`) | 125.0 | 145.3 | met |
+| sram (`$glbnet$sram_clock`) | 100.0 | 145.6 | met |
+| ethernet tx (`$glbnet$tx_clock`) | 125.0 | 173.9 | met |
+| link (`link_clock`) | 125.0 | 175.0 | met |
+Hold: nextpnr's post-route analysis checked every register input against its own clock in 5 clocks and listed 0 violations, with 0 related clock pairs.
+I/O registers: 141 SRAM and RGMII pads checked, 0 without a register.
+```
+
+ecppack then packed both images (`--bootaddr 0x400000` for the golden image,
+`--bootaddr 0` for the update), 1,072,968 and 1,073,771 bytes, and the
+target wrote the 5,268,075-byte flash image with both `cmp` checks passing.
+Neither image was loaded into a device.
