@@ -57,7 +57,7 @@ commit a0617dc, and later commits change only the testbench, documents and
 records. The place-and-route figures are from run 10, on commit bb44e27,
 whose RTL differs from it only in the link lanes' delay setting, and a
 route of seed 2 on the landing RTL gave the same configuration apart from
-those four delay words. The CI run is of commit a0617dc. The case, four-state
+those four delay words. The CI run is of commit b7384fa. The case, four-state
 and coverage figures are from the tree that lands. The netlist, self-test and
 full-length figures are from the commits that their records name, earlier in
 this round, and were not repeated on the last I/O settings.
@@ -81,7 +81,7 @@ this round, and were not repeated on the last I/O settings.
 | No unknown control output after reset in Icarus | met | `sim-four-state` passes with no Icarus error | `runs/verification.md` |
 | Full-length runs show the stated rates | met at commit 5f05fc9 | four 128-cell pings at the minimum period, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
 | Murphi models of the host protocol and the slot table | met, with a protocol change | 8 runs, 20 planted faults found | `runs/model_check.md`, `runs/murphi_readback.md` |
-| CI within twenty minutes | met | 9 min 19 s from a clean clone with an empty HOME, on a machine shared with other runs | `runs/ci_time.md` |
+| CI within twenty minutes | met | 6 min 39 s from a clean clone of commit b7384fa with an empty HOME, on a machine shared with other runs | `runs/ci_time.md` |
 
 Resources of the full image (seed 2 of run 10): 30,226 LUT4 and carry halves,
 21,402 flip-flops, 120 EBR, 104 MULT18X18D, 165 I/O and 135 I/O logic cells.

@@ -68,3 +68,18 @@ ci: finished in 559 s
 The run passed in 9 min 19 s. The 41 cases ran twelve at a time with the
 faster board models, and the planted faults ran beside them. The cases ran
 at 5,800 to 10,400 core cycles a second.
+
+## CI of commit b7384fa
+
+The same from a fresh clone of commit b7384fa, the tree that lands apart
+from records, with an empty HOME, while a netlist build and a full-length run
+shared the machine:
+
+```
+240 passed in 165.20s (0:02:45)
+plant-check: 4 of 4 active rows caught in 329 s
+sim-ci: 41 passed, 0 failed
+ci: finished in 399 s
+```
+
+The run passed in 6 min 39 s.
