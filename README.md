@@ -57,10 +57,11 @@ commit a0617dc, and later commits change only the testbench, documents and
 records. The place-and-route figures are from run 10, on commit bb44e27,
 whose RTL differs from it only in the link lanes' delay setting, and a
 route of seed 2 on the landing RTL gave the same configuration apart from
-those four delay words. The CI run is of commit b7384fa. The case, four-state
-and coverage figures are from the tree that lands. The netlist, self-test and
-full-length figures are from the commits that their records name, earlier in
-this round, and were not repeated on the last I/O settings.
+those four delay words. The CI run is of commit b7384fa. The case,
+four-state, coverage and netlist figures are from the tree that lands. The
+self-test, collision and full-length figures are from the commits that their
+records name, earlier in this round, and were not repeated on the last I/O
+settings.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
@@ -76,7 +77,7 @@ this round, and were not repeated on the last I/O settings.
 | External interface budgets close on their marked figures | met | SRAM 0.63 ns (write-data hold), link 0.79 ns (falling-edge setup, lanes at 0 steps), RGMII transmit 0.21 ns and 0.11 ns on the clock's high and low times, RGMII receive 0.51 ns at the shortest 3.24 ns half period | `runs/io_capture.md` |
 | Pins 175 of 205 | met | 172 balls | `doc/pins.rst` |
 | Every SRAM and RGMII signal registered in its I/O cell | met | 141 of 141 pads on all four seeds | `runs/pnr_full_chip.md`, run 10 |
-| Smoke test on the synthesized netlist | met at commit f1bd9a8 | `two_ping_basic` bit for bit, observations equal to the RTL run | `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist | met | `two_ping_basic` bit for bit on the landing RTL, observations equal to the RTL run | `runs/netlist_smoke.md` |
 | Line coverage of the testbench at least 90 % | met | 97.6 % in all, every unit 91.9 % or more, 41 cases | `runs/verification.md` |
 | No unknown control output after reset in Icarus | met | `sim-four-state` passes with no Icarus error | `runs/verification.md` |
 | Full-length runs show the stated rates | met at commit 5f05fc9 | four 128-cell pings at the minimum period, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
@@ -129,12 +130,11 @@ here once.
    was lost and that is retried in the image that came up runs again there.
    Splitting the reboot by target image and a reset count in the hold would
    refuse them.
-7. **Full-length and netlist runs predate the landing RTL.** The
-   full-length run is of commit 5f05fc9 and the netlist run of commit
-   f1bd9a8. After the first came the packet engine's compare flags (the
-   same bus cycles in every case), output enable held through an SRAM reset,
-   the link PLL's feedback buffer, the delay settings and the testbench's pin
-   models, and after the second the link lanes' delay setting.
+7. **The full-length run predates the landing RTL.** It is of commit
+   5f05fc9. After it came the packet engine's compare flags (the same bus
+   cycles in every case), output enable held through an SRAM reset, the link
+   PLL's feedback buffer, the delay settings and the testbench's pin models.
+   The block RAM collision run is of commit f1bd9a8.
 8. **Flash and configuration not tried on a device.** Simulation covers the
    agent, the SPI model and the boot rule. The ECP5 configuration engine,
    the boot address in the bitstream, PROGRAMN and real flash times are not

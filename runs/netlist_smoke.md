@@ -163,6 +163,25 @@ synth_ecp5 writes and stops on any other. The 48 MAC operand RAMs are
 instantiated in the RTL with `REGMODE_B` at `OUTREG`, and the squares table
 is the only RAM with initial contents.
 
+## Landing RTL
+
+The target was run once more on commit 20968e2, whose RTL is the landing
+RTL (link lanes at 0 steps), in a build folder of its own on a shared
+machine:
+
+```
+sim-netlist: synthesis took 157 s
+sim-netlist: Verilator build took 1324 s
+sim-netlist two_ping_basic: 486689 core cycles in 764.3 s, 637 cycles/s
+sim-netlist: 83 block RAM ports read a word in the edge that wrote it, 83 block RAMs, see sim.log
+10 passed, 0 failed
+sim-netlist two_ping_basic: PASS
+```
+
+Its `observed.txt` is identical to that of the RTL run of the same tree in
+the coverage run (`runs/verification.md`). The collision run was not
+repeated on this tree.
+
 ## Not checked
 
 - One case and one seed. The other cases were not run on the netlist.
