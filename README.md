@@ -58,9 +58,9 @@ records. The place-and-route figures are from run 10, on commit bb44e27,
 whose RTL differs from it only in the link lanes' delay setting, and a
 route of seed 2 on the landing RTL gave the same configuration apart from
 those four delay words. The CI run is of commit b7384fa. The case,
-four-state, coverage and netlist figures are from the tree that lands. The
-self-test, collision and full-length figures are from the commits that their
-records name, earlier in this round, and were not repeated on the last I/O
+four-state, coverage, netlist and full-length figures are from the tree that
+lands. The self-test and block RAM collision figures are from commit
+f1bd9a8, earlier in this round, and were not repeated on the last I/O
 settings.
 
 | Target | Status | Figure | Run |
@@ -80,7 +80,7 @@ settings.
 | Smoke test on the synthesized netlist | met | `two_ping_basic` bit for bit on the landing RTL, observations equal to the RTL run | `runs/netlist_smoke.md` |
 | Line coverage of the testbench at least 90 % | met | 97.6 % in all, every unit 91.9 % or more, 41 cases | `runs/verification.md` |
 | No unknown control output after reset in Icarus | met | `sim-four-state` passes with no Icarus error | `runs/verification.md` |
-| Full-length runs show the stated rates | met at commit 5f05fc9 | four 128-cell pings at the minimum period, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
+| Full-length runs show the stated rates | met | four 128-cell pings at the minimum period on the landing RTL, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
 | Murphi models of the host protocol and the slot table | met, with a protocol change | 8 runs, 20 planted faults found | `runs/model_check.md`, `runs/murphi_readback.md` |
 | CI within twenty minutes | met | 6 min 39 s from a clean clone of commit b7384fa with an empty HOME, on a machine shared with other runs | `runs/ci_time.md` |
 
@@ -130,11 +130,8 @@ here once.
    was lost and that is retried in the image that came up runs again there.
    Splitting the reboot by target image and a reset count in the hold would
    refuse them.
-7. **The full-length run predates the landing RTL.** It is of commit
-   5f05fc9. After it came the packet engine's compare flags (the same bus
-   cycles in every case), output enable held through an SRAM reset, the link
-   PLL's feedback buffer, the delay settings and the testbench's pin models.
-   The block RAM collision run is of commit f1bd9a8.
+7. **Self-test and collision runs predate the last I/O settings.** Both
+   are of commit f1bd9a8, before the link lanes moved from 6 steps to 0.
 8. **Flash and configuration not tried on a device.** Simulation covers the
    agent, the SPI model and the boot rule. The ECP5 configuration engine,
    the boot address in the bitstream, PROGRAMN and real flash times are not

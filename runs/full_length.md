@@ -56,7 +56,25 @@ times a cell only when the replay count since the last ping start has passed
 the cell's first partner word, so a cell whose end comes after a later ping
 start is not timed. Which 12 cells those were was not traced.
 
+## Run on the landing tree
+
+The target was run again on commit 20968e2, whose RTL is the landing RTL,
+with the link duty term and the I/O settings of the final budgets in the
+models:
+
+```
+full-length full_length: PASS
+Simulation: 31,209,329 core cycles in 2,732 s (11,424 cycles/s), exit status 0. Model check: 95 passed, 0 failed.
+```
+
+Every figure of the table above came out the same: 49,195 core cycles in
+each of the 372 timed cells, 7.93 M words/s for each bank stream, 8.18 M
+words/s of bank B reads with the readback, report latencies of 2 µs and
+497 µs, and 20,488 readback words in 81 replies at 15.21 M words/s (16.63 µs
+a reply). No model or register check reported an error, and the link
+registers' least falling-edge margins were 794 ps and 902 ps, as in the
+cases.
+
 ## Not run
 
-Later changes to the DELAYG settings and the packet engine are not in this
-run unless a later section says so.
+Only one seed and one case were run at full length.
