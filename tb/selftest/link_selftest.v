@@ -188,7 +188,8 @@ module link_selftest;
     end
 
     // The forwarded clock, less the model's clock insertion, must sit in
-    // the middle of lane 0's bits, give or take the lane-to-clock skew. The
+    // the middle of lane 0's bits, give or take the lane-to-clock skew and
+    // the duty shift of the bits that falling edges take. The
     // insertion can put the edge after the next bit's early change, so the
     // change before that one is kept as well.
     longint lane0_change = 0;
@@ -206,7 +207,8 @@ module link_selftest;
         since = edge_time - (lane0_change <= edge_time ? lane0_change : lane0_before);
         if (!front_end.stopped && lane0_before > 0 && since < 4000) begin
             clock_checks = clock_checks + 1;
-            if (since < 1900 - front_end.LANE_SKEW_PS || since > 2100 + front_end.LANE_SKEW_PS)
+            if (since < 1900 - front_end.LANE_SKEW_PS - front_end.LINK_CLOCK_DUTY_PS ||
+                since > 2100 + front_end.LANE_SKEW_PS + front_end.LINK_CLOCK_DUTY_PS)
                 fail($sformatf("clock edge %0d ps after a lane 0 change", since));
         end
     end

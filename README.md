@@ -58,8 +58,8 @@ records. The place-and-route figures are from run 10, on commit bb44e27,
 whose RTL differs from it only in the link lanes' delay setting, and a
 route of seed 2 on the landing RTL gave the same configuration apart from
 those four delay words. The CI run is of commit b7384fa. The case,
-four-state, coverage, netlist and full-length figures are from the tree that
-lands. The self-test and block RAM collision figures are from commit
+four-state, coverage, netlist, self-test and full-length figures are from
+the tree that lands. The block RAM collision figures are from commit
 f1bd9a8, earlier in this round, and were not repeated on the last I/O
 settings.
 
@@ -130,8 +130,8 @@ here once.
    was lost and that is retried in the image that came up runs again there.
    Splitting the reboot by target image and a reset count in the hold would
    refuse them.
-7. **Self-test and collision runs predate the last I/O settings.** Both
-   are of commit f1bd9a8, before the link lanes moved from 6 steps to 0.
+7. **The block RAM collision run predates the last I/O settings.** It is
+   of commit f1bd9a8, before the link lanes moved from 6 steps to 0.
 8. **Flash and configuration not tried on a device.** Simulation covers the
    agent, the SPI model and the boot rule. The ECP5 configuration engine,
    the boot address in the bitstream, PROGRAMN and real flash times are not

@@ -257,3 +257,11 @@ sim-coverage: 4391 of 4500 rtl lines, 97.6 %
 Every unit stays above the 90 % of the sign-off, and the link receiver is
 again the lowest. The uncovered lines were not listed one by one for this
 run.
+
+## Self-test on the landing tree
+
+`make -f tb/sim.mk tb-selftest` on a copy of commit 030f417 gave 36 passed
+and 1 failed: the link self-test's centring check (`clock edge 2800 ps after
+a lane 0 change`) did not allow for the duty shift that the front-end model
+now applies in every run. With the shift added to the check's window, the
+self-test gave 37 passed, 0 failed.
