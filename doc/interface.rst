@@ -140,14 +140,23 @@ takes effect on the next core cycle.
      - RW
      - 0
      - now
-     - write a ping count to hold that ping (status 4 when it cannot be held). Read: bit 31 a
-       ping is held, bits 30:0 its ping count
+     - write bits 30:24 start count and bits 23:0 ping count to hold that ping (status 4 when it
+       cannot be held, status 8 when the start count is not the present one). Read: bit 31 a ping
+       is held, bits 30:24 the present start count, bits 23:0 the held ping's count (0 when none
+       is held)
    * - 0x0006
      - release
      - WO
      -
      - now
      - any value releases the held ping (status 4 when none is held)
+   * - 0x0007
+     - ping register hold
+     - RW
+     - 0
+     - now
+     - bit 0: while set, a ping start keeps the ping registers and trims of the ping before.
+       The first start after it is cleared takes every value written
    * - 0x0010
      - ping period
      - RW
@@ -302,6 +311,23 @@ takes effect on the next core cycle.
      - now
      - flash bytes 4k to 4k + 3, byte 4k in bits 31:24
 
+The start count tells one start of the image from another, so that a hold
+retried after a core reset or a reboot cannot take a new ping of the same
+count. Its bit 6 (bit 30 of the hold register) is set while the update image
+runs, and bits 5:0 are 0 when the image has been configured and count the
+core resets since then, modulo 64, whether requested or from the loss of the
+ULC PLL's lock. A core reset leaves the start count as it is, apart from the
+increment. A hold compares bits 23:0 of the ping count, so a host names the
+ping by the low 24 bits of the report's ping count.
+
+A change of ping registers that takes more than one command (the 128 trims
+take two) is made atomic with the ping register hold. The host sets it,
+writes the new values, and clears it, and the ping that starts in between
+runs with the old values in full, the first ping after the clear with the new
+values in full. A host that never sets it gets every value at the next ping
+start, as before, so a ping that starts between two of its commands can take
+some old and some new values.
+
 Reading an address that is not listed returns 0 with status 1 (bad address),
 and writing one changes nothing and returns the same status. The hold,
 release, PHY management and flash command registers start an action. A write
@@ -351,12 +377,13 @@ source address and port of the command.
 Opcodes are 0x01 write registers, 0x02 read registers and 0x03 readback. A
 write with a bad address or count writes nothing. Status is 0 for success, 1
 for a bad address, 2 for a bad count or length and 3 for an unknown opcode.
-Statuses 4 to 7 are listed with the outcomes below.
+Statuses 4 to 8 are listed with the outcomes below.
 
 A readback command uses the header above with bytes 12 to 13 as the region (0
 samples, 1 exponents, 2 context) and bytes 14 to 15 as the word count, 1 to
-256, followed by the ping count of the held ping (bytes 16 to 19, bit 31
-ignored, so the hold register's read value serves) and the first word (bytes
+256, followed by the start count and ping count of the held ping (bytes 16 to
+19, laid out as in the hold register, bit 31 ignored, so the hold register's
+read value serves) and the first word (bytes
 20 to 23). Its reply carries the status at byte 16 and the
 words from byte 20, as a register read does. The regions and word formats are
 in the specification. A readback reply is not kept for retries: a readback

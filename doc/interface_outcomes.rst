@@ -6,7 +6,7 @@ flash sector or transmit slot at the same time. The command engine executes
 commands one at a time in the order their frames arrive, so two commands never
 overlap inside the image, and the order in which two hosts' commands arrive is
 free. The tables below give the outcome of every other meeting. Where an
-outcome is a status, the values are those of the command protocol, with three
+outcome is a status, the values are those of the command protocol, with five
 more for commands that touch pings and flash.
 
 .. list-table:: Added status values
@@ -26,6 +26,9 @@ more for commands that touch pings and flash.
        record does not allow it
    * - 7
      - parity error in a word read back, the words are sent as read
+   * - 8
+     - meant for an earlier start: a reboot into the image that is running,
+       or a hold or readback whose start count is not the present one
 
 Registers
 ~~~~~~~~~
@@ -41,9 +44,18 @@ Registers
    * - a *ping* register written in the core cycle of a ping start
      - the start takes the old value, and the new one goes to the next ping
    * - *ping* registers changed by more than one command, or by one command
-       whose words straddle a ping start (the 128 trims need two)
+       whose words straddle a ping start (the 128 trims need two), with the
+       ping register hold set before the first and cleared after the last
+     - the ping that starts in between takes the old values in full, and the
+       first start after the clear takes the new values in full
+   * - the same without the ping register hold
      - the ping that starts in between takes some old and some new values,
-       unflagged. A host that must not mix them clears the run bit first
+       unflagged
+   * - the ping register hold cleared in the core cycle of a ping start
+     - the start keeps the old values, and the next start takes the new ones
+   * - a ping starts within a few hundred core cycles of the one before
+     - the trims follow the same rules, since the trims change at a start
+       without a copy
    * - a *now* register written while a report of an earlier ping is pending
      - the report keeps its own ping's settings, and only the destination
        registers matter, taken when its frame is built
@@ -80,7 +92,8 @@ Commands and retries
      - the least recently used entry is given up, and a retry from that
        client runs its command again
    * - a retry arrives after a core reset, reconfiguration or power cycle
-     - the command runs again, since the entries are cleared
+     - the command runs again, since the entries are cleared. A hold,
+       readback or reboot is refused with status 8 instead, as listed below
    * - commands arrive faster than their replies leave
      - frames are dropped once the receive buffer is full, and the host
        retries
@@ -118,6 +131,11 @@ Pings, hold and readback
      - still held and intact
    * - a held ping across a core reset
      - released
+   * - a hold whose reply was lost, retried after a core reset or a reboot
+     - status 8, because the start count has changed, and nothing is held
+   * - a readback naming a held ping's start count and ping count after a
+       core reset or a reboot
+     - status 8
 
 Transmit
 ~~~~~~~~
@@ -147,13 +165,19 @@ Flash and boot
      - status 5, nothing is erased or programmed
    * - a confirm command while the golden image runs
      - status 6
-   * - a reboot command in the golden image with the boot record at empty or
-       tried
+   * - a reboot into the update image in the golden image with the boot
+       record at empty or tried
      - status 6, the image stays
+   * - a reboot into the golden image in the update image with the boot
+       record at armed or confirmed
+     - status 6, the image stays, because the golden image would start the
+       update again. The host writes empty first
+   * - a reboot into the image that is running
+     - status 8, the image stays
    * - a reboot command whose reply was lost, retried in the image that came
        up
-     - it runs again there, and the golden image starts an unconfirmed update
-       only from the armed record, so the trial is never made twice
+     - status 8, so the reboot runs once. If the update falls back to the
+       golden image, the record is at tried and the retry draws status 6
    * - an erase or program command on the update region while the boot
        record is not empty
      - status 5, nothing is erased or programmed. The host writes empty first

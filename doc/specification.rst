@@ -98,7 +98,8 @@ Each element has a complex trim ``(tI, tQ)`` of two signed 16-bit values with
 [-131072, 131071]. Only ``pQ`` with ``I``, ``Q``, ``tI`` and ``tQ`` all at
 -32,768 reaches the clamp. The lower limit is never reached, because the
 smallest possible result is -131,070. Trims reset to (0x4000, 0) and take
-effect at the next ping start.
+effect at the next ping start, or at the first start after the ping register
+hold is cleared.
 
 A trim undoes its element's own gain and phase error. For example, an element
 that delivers 0.9 times the echo, advanced by 10°, gets the trim

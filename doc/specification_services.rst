@@ -222,10 +222,15 @@ once, and the host polls the busy bit of the flash status register.
      - confirm: write the boot record at confirmed
      - 6 in the golden image, or unless the record is tried
    * - 8
-     - reboot
-     - 6 in the golden image with the record at empty or tried
+     - reboot into the update image
+     - 6 in the golden image with the record at empty or tried, 8 in the
+       update image
+   * - 9
+     - reboot into the golden image
+     - 6 in the update image with the record at armed or confirmed, 8 in the
+       golden image
 
-A value outside 1 to 8 gives status 2. Every command returns status 4 while
+A value outside 1 to 9 gives status 2. Every command returns status 4 while
 the agent is busy with an earlier one, with the boot rule's write, or after it
 has rebooted, and a page buffer access returns status 4 while command 1 or 2
 runs. A reboot answers first and then drives ``programn_drive`` low 2,400
@@ -234,8 +239,11 @@ golden image with the record at armed, the reboot first writes tried as at
 power-up (an erase and a program, up to a few seconds with a real flash), and
 PROGRAMN falls 2,400 cycles after that write, or the image stays if the write
 fails. The update image reboots
-into the golden image, which applies the boot rule again, so a confirmed
-update comes back.
+into the golden image with command 9, which the golden image would follow by
+starting the update again under an armed or confirmed record, so command 9
+needs the record at empty or tried. Each reboot names its target, so a retry
+whose reply was lost and that reaches the image that came up is refused with
+status 8 and never runs twice.
 
 A new update is therefore written in three steps from either image: the
 record is set to empty (command 6), the update region is erased and
@@ -278,7 +286,8 @@ the loss of the ULC PLL's lock. A requested one begins 2,400 core cycles
 (20 µs) after the write, so that the command's reply has left, and is held for
 64 cycles. It resets everything on core_clock: the registers go to their reset
 values and are then loaded from the configuration flash, so the run bit is
-clear and pings stop until the host sets it. The ping count starts again at 0,
+clear and pings stop until the host sets it. The start count alone keeps its
+value and goes up by one. The ping count starts again at 0,
 the slot table is emptied (the first ping after the reset has no partner), a
 held ping is released, the retry entries are cleared and the PPS stamper
 starts unlocked. A report not yet handed to the transmit MAC is lost.
