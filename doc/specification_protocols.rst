@@ -56,6 +56,14 @@ one runs twice, except a domain reset request, which resets the domain again,
 and a flag clear, which also clears a slip that was flagged in between. We
 accept both.
 
+Three commands would do harm if they ran again in the new start: a hold takes
+a new ping of the same count, a readback reads it, and a reboot restarts the
+image that has just come up. They are stamped. A hold and a readback name the
+start count, and a reboot names its target image, which is the image that
+comes up. A stamped command whose start is not the present one is answered
+with status 8 and runs nowhere, and its reply is kept for its retries like any
+other.
+
 What the host model found
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -63,8 +71,10 @@ The Murphi model ``formal/host_protocol.m`` runs two hosts and the image over
 a network that loses, duplicates and reorders datagrams. Host 0 restarts once
 with a new session on the same address and port and may start numbering from
 any value. Host 1 starts on host 0's first number. The image may restart once.
+The last command of each session is stamped with the start it was sent in.
 It checks that a command runs at most once per host, session and sequence
-(twice only across an image restart and only for the command still awaited),
+(twice only across an image restart, only for the command still awaited and
+never for a stamped command),
 that every reply a host accepts and every stored reply the image resends
 belongs to that command, and that a reply for a command not yet sent never
 arrives. Liveness is checked as a possibility: from every reachable state, a
@@ -96,6 +106,10 @@ each led to a part of the rule above, which replaces it.
        the session. Restarted host 0 numbers from 0 again, and its new command
        gets the stored reply of its old command 0 without running.
      - session is part of the match
+   * - (planted) The image runs a stamped command without comparing its
+       start. Host 0's hold runs and its reply is lost, the image restarts,
+       and the retry runs the hold again.
+     - the start count is compared before anything runs
 
 Sample store slots
 ------------------

@@ -7,10 +7,15 @@ const
   --   3 the image executes a delayed copy of an older command
   --   4 a restarted host reuses its address at once, old copies in flight
   --   5 the image drops a retry instead of resending the stored reply
+  --   6 the image runs a stamped command without comparing its start count
   fault: 0;
 
   -- the image may restart once, losing its stored replies
   image_restart: true;
+
+  -- The last command of a session is stamped (a hold, readback or reboot):
+  -- it names the start count it was meant for, and runs only in that start.
+  stamped: true;
 
   DATAGRAMS: 2;
   COMMANDS: 2;
@@ -23,6 +28,7 @@ type
   sequence_t: 0..SEQUENCES-1;
   index_t: 0..COMMANDS-1;
   count_t: 0..COMMANDS;
+  start_t: 0..1;
   entry_t: 0..ENTRIES-1;
   lookup_t: 0..ENTRIES;
   place_t: scalarset(DATAGRAMS);
@@ -37,6 +43,7 @@ type
     index: index_t;
     origin_session: session_t;
     origin_index: index_t;
+    stamp: start_t;
   end;
 
   host_state_t: record
@@ -45,6 +52,7 @@ type
     first: sequence_t;
     done: count_t;
     waiting: boolean;
+    stamp: start_t;
   end;
 
   entry_state_t: record
@@ -67,6 +75,13 @@ var
   host_restarted: boolean;
   may_restart: boolean;
   image_restarted: boolean;
+  image_start: start_t;
+  refused: array [session_t] of array [index_t] of boolean;
+
+function stamped_command(i: index_t): boolean;
+begin
+  return stamped & i = COMMANDS - 1;
+end;
 
 function sequence_of(h: host_t): sequence_t;
 begin
@@ -94,6 +109,7 @@ begin
   undefine network[p].index;
   undefine network[p].origin_session;
   undefine network[p].origin_index;
+  undefine network[p].stamp;
 end;
 
 procedure clear_entry(e: entry_t);
@@ -164,11 +180,17 @@ end;
 
 procedure execute(d: datagram_t; e: entry_t);
 begin
-  -- at most once per host, session and sequence
-  assert executed[d.session][d.index] = 0
-    | (executed[d.session][d.index] = 1 & may_rerun[d.session][d.index])
-    "command executed twice";
-  executed[d.session][d.index] := executed[d.session][d.index] + 1;
+  -- A stamped command of an earlier start is answered with status 8, and
+  -- the reply is kept for its retries like any other.
+  if stamped_command(d.index) & d.stamp != image_start & fault != 6 then
+    refused[d.session][d.index] := true;
+  else
+    -- at most once per host, session and sequence
+    assert executed[d.session][d.index] = 0
+      | (executed[d.session][d.index] = 1 & may_rerun[d.session][d.index])
+      "command executed twice";
+    executed[d.session][d.index] := executed[d.session][d.index] + 1;
+  endif;
 
   stored[e].valid := true;
   stored[e].client := d.client;
@@ -235,6 +257,7 @@ begin
     "reply accepted for another command";
   host[h].waiting := false;
   host[h].done := host[h].done + 1;
+  undefine host[h].stamp;
 end;
 
 startstate
@@ -252,6 +275,7 @@ begin
     undefine host[h].first;
     host[h].done := 0;
     host[h].waiting := false;
+    undefine host[h].stamp;
   endfor;
   host[0].session := 0;
   host[1].session := 2;
@@ -264,11 +288,13 @@ begin
     for i: index_t do
       executed[s][i] := 0;
       may_rerun[s][i] := false;
+      refused[s][i] := false;
     endfor;
   endfor;
   host_restarted := false;
   may_restart := true;
   image_restarted := false;
+  image_start := 0;
 end;
 
 -- Hosts
@@ -299,11 +325,13 @@ ruleset h: host_t; p: place_t do
   ==>
   begin
     host[h].waiting := true;
+    host[h].stamp := image_start;
     network[p].kind := Command;
     network[p].client := h;
     network[p].session := host[h].session;
     network[p].sequence := sequence_of(h);
     network[p].index := host[h].done;
+    network[p].stamp := image_start;
   end;
 
   rule "host retries"
@@ -315,6 +343,7 @@ ruleset h: host_t; p: place_t do
     network[p].session := host[h].session;
     network[p].sequence := sequence_of(h);
     network[p].index := host[h].done;
+    network[p].stamp := host[h].stamp;
   end;
 end;
 
@@ -331,6 +360,7 @@ begin
   undefine host[0].first;
   host[0].done := 0;
   host[0].waiting := false;
+  undefine host[0].stamp;
 end;
 
 -- Lets the liveness checks see every state with no restart to come.
@@ -348,13 +378,15 @@ rule "image restarts"
 ==>
 begin
   image_restarted := true;
+  image_start := 1;
   for e: entry_t do
     clear_entry(e);
   endfor;
 
-  -- only a command whose host is still waiting for it may run again
+  -- Only an unstamped command whose host is still waiting for it may run
+  -- again.
   for h: host_t do
-    if host[h].waiting then
+    if host[h].waiting & !stamped_command(host[h].done) then
       may_rerun[host[h].session][host[h].done] := true;
     endif;
   endfor;
@@ -406,7 +438,8 @@ invariant "one stored reply per client"
 
 invariant "accepted commands were executed"
   forall h: host_t do forall i: index_t do
-    (host[h].started & i < host[h].done) -> executed[host[h].session][i] > 0
+    (host[h].started & i < host[h].done)
+    -> (executed[host[h].session][i] > 0 | refused[host[h].session][i])
   endforall endforall;
 
 liveness "host 0 completes its session"

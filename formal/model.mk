@@ -53,6 +53,7 @@ model-faults:
 	$(MODEL_RUN) host_protocol host_fault3 "command executed twice" fault=3
 	$(MODEL_RUN) host_protocol host_fault4 "command executed twice" fault=4
 	$(MODEL_RUN) host_protocol host_fault5 "completes its session\" violated" fault=5 image_restart=false
+	$(MODEL_RUN) host_protocol host_fault6 "command executed twice" fault=6
 	$(MODEL_RUN) slot_ownership slot_fault1 "only a complete slot is held" fault=1 SHORTEST=2
 	$(MODEL_RUN) slot_ownership slot_fault2 "only a complete slot is a partner" fault=2 SHORTEST=2
 	$(MODEL_RUN) slot_ownership slot_fault3 "only a complete slot is held" fault=3 SHORTEST=2
