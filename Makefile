@@ -11,7 +11,7 @@ DEVICE  := --85k --package CABGA381 --speed 8
 STAMPS  := $(BUILD)/stamps
 
 .PHONY: all test lint synth pinplan-check clock-check pack pnr pnr-seeds bitstream accuracy accuracy-short \
-        model-tests FORCE
+        model-tests unit-tests ooc-units FORCE
 
 all: test
 
@@ -82,6 +82,27 @@ pnr-seeds: $(BUILD)/synth/cvl_top.json $(STAMPS)/lpf
 	    flow/crossings.py $(BUILD)/pnr/$$seed || status=1; \
 	done; \
 	exit $$status
+
+# every unit testbench, each reported even when another fails
+UNIT_TESTS := bank_controller:unit-bank-controller bank_controller:unit-readback-engine \
+              block_quantizer:unit-block-quantizer clock_reset:unit-clock-reset \
+              flash_agent:unit-flash-agent flash_agent:unit-flash-model host_port:unit-host-port \
+              lag_binning:unit-lag-binning link_receiver:unit-link-receiver mac_array:unit_mac_array \
+              ping_sequencer:unit-ping-sequencer velocity_solver:unit-velocity-solver
+
+unit-tests:
+	mkdir -p $(BUILD)
+	status=0; \
+	for pair in $(UNIT_TESTS); do \
+	    unit=$${pair%%:*}; target=$${pair#*:}; \
+	    if $(MAKE) --no-print-directory -f tb/unit/$$unit/unit.mk $$target > $(BUILD)/unit-$$target.log 2>&1; \
+	    then echo "pass $$target"; else echo "FAIL $$target, see $(BUILD)/unit-$$target.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# every unit out of context, a third above its clock
+ooc-units:
+	flow/ooc_units.sh
 
 # reference model
 model-tests:

@@ -11,7 +11,7 @@ grep -A40 "=== design hierarchy ===" "$out/synth.log" | grep -E "LUT4|TRELLIS_FF
 place_args=()
 if [ "$constraint" != "-" ]; then place_args=(--pre-place "$constraint"); fi
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq "$freq" \
-    --placer static --seed "${SEED:-1}" --json "$out/$top.json" \
+    --placer "${PLACER:-static}" --seed "${SEED:-1}" --json "$out/$top.json" \
     --report "$out/report.json" "${place_args[@]}" -l "$out/pnr.log" --quiet || true
 grep -E "Max frequency for clock|Max delay|ERROR" "$out/pnr.log" | tail -8
 grep -q "Max frequency for clock" "$out/pnr.log"

@@ -41,16 +41,25 @@ module quant_calibrate (
     wire signed [18:0] shifted_i = sum_i[32:14];
     wire signed [18:0] shifted_q = sum_q[32:14];
 
-    wire signed [17:0] clamped_i = (shifted_i > HIGH) ? HIGH[17:0] : (shifted_i < LOW) ? LOW[17:0] : shifted_i[17:0];
-    wire signed [17:0] clamped_q = (shifted_q > HIGH) ? HIGH[17:0] : (shifted_q < LOW) ? LOW[17:0] : shifted_q[17:0];
+    // A sum outside 18 bits differs in its top two bits, so the clamp needs
+    // no compare, and the magnitude negates in parallel with it.
+    wire        over_i = shifted_i[18] != shifted_i[17];
+    wire        over_q = shifted_q[18] != shifted_q[17];
+    wire [17:0] negated_i = 18'd0 - shifted_i[17:0];
+    wire [17:0] negated_q = 18'd0 - shifted_q[17:0];
+
+    wire signed [17:0] clamped_i = over_i ? (shifted_i[18] ? LOW[17:0] : HIGH[17:0]) : shifted_i[17:0];
+    wire signed [17:0] clamped_q = over_q ? (shifted_q[18] ? LOW[17:0] : HIGH[17:0]) : shifted_q[17:0];
 
     // The magnitudes are formed here, beside the multipliers, because the
     // peak tracker that compares them sits across the die.
     always @(posedge core_clock) begin
         calibrated_i <= clamped_i;
         calibrated_q <= clamped_q;
-        magnitude_i  <= clamped_i[17] ? 18'd0 - clamped_i : clamped_i;
-        magnitude_q  <= clamped_q[17] ? 18'd0 - clamped_q : clamped_q;
+        magnitude_i  <= over_i ? (shifted_i[18] ? 18'h20000 : 18'h1FFFF) :
+                        shifted_i[17] ? negated_i : shifted_i[17:0];
+        magnitude_q  <= over_q ? (shifted_q[18] ? 18'h20000 : 18'h1FFFF) :
+                        shifted_q[17] ? negated_q : shifted_q[17:0];
     end
 endmodule
 `default_nettype wire

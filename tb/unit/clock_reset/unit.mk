@@ -2,7 +2,7 @@
 CLOCK_UNIT_BUILD   ?= build/top/clock_reset
 CLOCK_UNIT_DIR     := tb/unit/clock_reset
 CLOCK_UNIT_RTL     := rtl/top/clock_reset.v rtl/common/reset_synchronizer.v
-CLOCK_UNIT_MODELS  := tb/primitives/EHXPLLL.v
+CLOCK_UNIT_MODELS  := tb/primitives/EHXPLLL.v tb/primitives/DCCA.v
 CLOCK_UNIT_VFLAGS  := --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
                       --x-assign unique --x-initial unique
 CLOCK_UNIT_TIMEOUT ?= 300
