@@ -22,19 +22,19 @@ Top-level ports
      - 25 MHz board oscillator, ULC PLL input
    * - ``link_clock_p``
      - in
-     - LVDS25
+     - LVDS
      - 125 MHz forwarded link clock, LLC PLL input
    * - ``link_data_p[3:0]``
      - in
-     - LVDS25
+     - LVDS
      - link lanes, 250 Mb/s each, captured by IDDRX1F
    * - ``fe_trigger_p``
      - out
-     - LVDS25
+     - LVDS
      - ping trigger to the front end, high for one sample time
    * - ``fe_mode_p``
      - out
-     - LVDS25
+     - LVDS
      - transmit enable to the front end, a level
    * - ``sram_a_clock``, ``sram_b_clock``
      - out
@@ -88,10 +88,15 @@ Top-level ports
 Registers
 ---------
 
-Registers are 32 bits wide at 16-bit word addresses. A write to a register
-marked *ping* is shadowed and takes effect at the next ping start, so a ping
-never sees a mix of old and new settings. A write to a register marked *now*
-takes effect on the next core cycle.
+Registers are 32 bits wide at 16-bit word addresses. A register keeps only
+the bits that its row names and reads 0 in the others, and a row that names no
+bits keeps all 32. A value outside a listed range is clamped when it is
+written, so a read returns the value in effect (writing 200 to the record
+length reads back 128). A write to a register marked *ping* is shadowed and
+takes effect at the next ping start, or at the first start after the ping
+register hold is cleared, so a ping never sees a mix of old and new settings
+from one command. A write to a register marked *now* takes effect on the next core
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +116,7 @@ takes effect on the next core cycle.
    * - 0x0001
      - status
      - RO
-     - 0
+     - 0 (0x80 in the update image)
      - 
      - bit 0 link ready, bit 1 SRAM ready, bit 2 pinging, bit 3 PPS locked, bit 4 PPS slip,
        bit 5 a ping is held, bit 6 configuration loaded from flash, bit 7 update image
@@ -168,25 +173,25 @@ takes effect on the next core cycle.
      - RW
      - 16
      - ping
-     - cells of 64 samples, 1 to 128
+     - bits 7:0, cells of 64 samples, 1 to 128
    * - 0x0012
      - window start
      - RW
      - 0
      - ping
-     - first bottom-window cell, 0 to 127
+     - bits 6:0, first bottom-window cell, 0 to 127
    * - 0x0013
      - window length
      - RW
      - 4
      - ping
-     - bottom-window cells, 1 to 16
+     - bits 4:0, bottom-window cells, 1 to 16
    * - 0x0014
      - sound speed
      - RW
      - 24000
      - ping
-     - units of 1/16 m/s
+     - bits 15:0, units of 1/16 m/s
    * - 0x0015
      - mounting angle
      - RW
@@ -240,19 +245,19 @@ takes effect on the next core cycle.
      - RW
      - 5000
      - now
-     - UDP port of commands, also the source port of reports
+     - bits 15:0, UDP port of commands, also the source port of reports
    * - 0x0024
      - report MAC high
      - RW
      - 0x0000FFFF
      - now
-     - 
+     - bits 15:0 are MAC bytes 0 and 1
    * - 0x0025
      - report MAC low
      - RW
      - 0xFFFFFFFF
      - now
-     - 
+     - MAC bytes 2 to 5
    * - 0x0026
      - report IPv4 address
      - RW
@@ -264,7 +269,7 @@ takes effect on the next core cycle.
      - RW
      - 5001
      - now
-     - 
+     - bits 15:0
    * - 0x0028
      - PHY management
      - RW
@@ -316,7 +321,7 @@ retried after a core reset or a reboot cannot take a new ping of the same
 count. Its bit 6 (bit 30 of the hold register) is set while the update image
 runs, and bits 5:0 are 0 when the image has been configured and count the
 core resets since then, modulo 64, whether requested or from the loss of the
-ULC PLL's lock. A core reset leaves the start count as it is, apart from the
+core PLL's lock. A core reset leaves the start count as it is, apart from the
 increment. A hold compares bits 23:0 of the ping count, so a host names the
 ping by the low 24 bits of the report's ping count.
 
@@ -329,7 +334,9 @@ start, as before, so a ping that starts between two of its commands can take
 some old and some new values.
 
 Reading an address that is not listed returns 0 with status 1 (bad address),
-and writing one changes nothing and returns the same status. The hold,
+and writing one changes nothing and returns the same status. The same holds
+for a write to a register marked RO. A read of a register marked WO or W1C
+returns 0 with status 0. The hold,
 release, PHY management and flash command registers start an action. A write
 to one of them must have a word count of 1 and gets status 2 otherwise, and
 the status of the action is the status of the reply.

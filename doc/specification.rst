@@ -559,7 +559,7 @@ library in ``rtl/common``.
 
     module host_port (
         input  wire        core_clock, core_reset,
-        input  wire        tx_clock, tx_reset,   // 125 MHz from PLL_URC
+        input  wire        tx_clock, tx_reset,   // 125 MHz from tx_pll
         input  wire        rx_reset,             // synchronous to the pad receive clock
         input  wire        rgmii_rx_clock, rgmii_rx_control, input wire [3:0] rgmii_rx_data,
         output wire        rgmii_tx_clock, rgmii_tx_control, output wire [3:0] rgmii_tx_data,

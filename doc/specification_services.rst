@@ -282,7 +282,7 @@ Core domain reset
 -----------------
 
 A core reset is requested by bit 4 of the domain reset register, or comes with
-the loss of the ULC PLL's lock. A requested one begins 2,400 core cycles
+the loss of the core PLL's lock. A requested one begins 2,400 core cycles
 (20 µs) after the write, so that the command's reply has left, and is held for
 64 cycles. It resets everything on core_clock: the registers go to their reset
 values and are then loaded from the configuration flash, so the run bit is
