@@ -241,6 +241,13 @@ watches the result from ``core_clock``. When it sees no edge for 4,096 core
 cycles (34 µs), it reports the link stopped, which resets the link domain and
 drops the ping in flight.
 
+Three registers on ``core_clock`` have no reset and take their value only
+from configuration. ``core_has_run`` marks that the core has left the reset of
+configuration, ``cold`` tells the flash agent that the image has just been
+configured, so that it applies the boot rule once, and the start count of the
+hold counts the core resets after configuration. A core reset leaves all three
+alone, apart from the start count's step as the reset ends.
+
 A reset of one side of a crossing resets both sides of it. Each FIFO and
 toggle handshake takes the OR of its two resets into a reset synchronizer on
 each side, so both pointers clear together and neither side reports ready

@@ -443,10 +443,11 @@ library in ``rtl/common``.
 
     module block_quantizer (
         input  wire        core_clock, core_reset,
-        input  wire        trim_write,           // from the register file, pending copy
+        input  wire        trim_write,           // from the register file, a pending trim
         input  wire [6:0]  trim_element,
         input  wire [31:0] trim_value,
-        input  wire        ping_start,           // pending trims become active, cell state clears
+        input  wire        ping_start,           // cell state clears
+        input  wire        ping_take,            // with ping_start: pending trims become active
         input  wire        sample_valid,  input wire [6:0] sample_element,
         input  wire [12:0] sample_index,  input wire [15:0] sample_i, sample_q,
         output wire        write_valid,          // SRAM stream, one word per two samples
@@ -566,10 +567,10 @@ library in ``rtl/common``.
         output wire        rx_clock,             // buffered receive clock, for the reset synchronizer
         output wire        reg_write, reg_read,  // register bus, address and data held until reg_done
         output wire [15:0] reg_address, output wire [31:0] reg_write_data,
-        input  wire        reg_done, input wire [2:0] reg_status, input wire [31:0] reg_read_data,
+        input  wire        reg_done, input wire [3:0] reg_status, input wire [31:0] reg_read_data,
         output wire        readback_start, output wire [1:0] readback_region,
         output wire [31:0] readback_ping, readback_offset, output wire [8:0] readback_count,
-        input  wire        readback_done, input wire [2:0] readback_status,
+        input  wire        readback_done, input wire [3:0] readback_status,
         output wire [7:0]  readback_index, input wire [31:0] readback_word,  // two cycles after the index
         input  wire [47:0] local_mac, input wire [31:0] local_ip, input wire [15:0] command_port,
         input  wire [47:0] report_mac, input wire [31:0] report_ip, input wire [15:0] report_port,

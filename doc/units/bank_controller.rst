@@ -372,13 +372,15 @@ bits 31:24 first on the wire.
         input  wire        core_clock, core_reset,
         input  wire        readback_start,           // pulse, request held until done
         input  wire [1:0]  readback_region,          // 0 samples, 1 exponents, 2 context
-        input  wire [31:0] readback_ping, readback_offset,
+        input  wire [31:0] readback_ping,            // hold register layout, bit 31 ignored
+        input  wire [31:0] readback_offset,
         input  wire [8:0]  readback_count,           // 1 to 256
         output reg         readback_done,            // pulse
-        output reg  [2:0]  readback_status,          // 0, 2, 4 or 7, held until the next done
+        output reg  [3:0]  readback_status,          // 0, 2, 4, 7 or 8, held until the next done
         input  wire [7:0]  readback_index,
         output reg  [31:0] readback_word,            // two cycles after the index
-        input  wire        held_valid, input wire [30:0] held_ping,
+        input  wire [6:0]  start_count,              // the sequencer's start count
+        input  wire        held_valid, input wire [23:0] held_ping,
         input  wire        held_bank, held_slot, input wire [7:0] held_record_cells,
         output wire [1:0]  context_read_slot, output wire [2:0] context_read_index,
         input  wire [31:0] context_read_word,        // two cycles after the address
@@ -401,10 +403,12 @@ no word sent.
 
    * - Check
      - Status
+   * - bits 30:24 of ``readback_ping`` other than ``start_count``
+     - 8
    * - count outside 1 to 256, or region 3
      - 2
-   * - no ping held, or ``readback_ping`` other than the held ping count (a
-       set bit 31 never matches)
+   * - no ping held, or bits 23:0 of ``readback_ping`` other than the held
+       ping's count (bit 31 is ignored)
      - 4
    * - offset plus count beyond the region (``record_cells`` × 4,096 samples
        words, ``record_cells`` × 32 exponent words, 8 context words)
@@ -493,10 +497,10 @@ unit-readback-engine-ooc unit-ping-store-ooc``), on two seeds
      -
    * - ``readback_engine``
      - 160 MHz
-     - 175.7 MHz
-     - 180.8 MHz
-     - 329
-     - 392
+     - 170.7 MHz
+     - 172.6 MHz
+     - 335
+     - 395
      - 57
      - 1
    * - ``ping_store``, heap placer
@@ -517,6 +521,10 @@ before their room checks, gave the figures above. The ping store with the
 readback port reached 130.6 MHz until the port got its third register, and
 the static placer was not tried on it, because it did not converge on the
 ping store before.
+
+The ``readback_engine`` row is the engine with the start count check. Rerun
+on the same tools just before that change, it reached 185.4 and 184.6 MHz
+with 341 LUT4 and 393 flip-flops.
 
 Tests
 -----
@@ -539,14 +547,20 @@ replaced by a new start with the next readback checked for stale words, and
 an SRAM reset after 30 words of a readback. Every word read back is compared
 with the SRAM model. It passed with seeds 1 to 4.
 
-``make -f tb/unit/bank_controller/unit.mk unit-readback-engine`` runs 27
+``make -f tb/unit/bank_controller/unit.mk unit-readback-engine`` runs 35
 requests through ``readback_engine`` with the real ping store, whose slot 0 is
 written every cycle meanwhile, a stand-in for the sequencer's context port
 and stand-ins for the two banks that answer with random gaps. It checks every
 status of the table above, every word of every region at both ends of the
 regions and in all four slots, a parity error, a bank reset during a
 readback, a silent bank that runs into the time-out and sends words after it,
-and a start while busy. It passed.
+and a start while busy. Requests with another start count, in bit 6 or in the
+low bits, with and without bit 31, with nothing held and together with a bad
+count or region must all get status 8, and a request after the start count
+has changed names the held ping again. It passed.
+``unit-readback-engine-mutants`` plants four faults, each of which fails the
+test: no status 8, bit 6 of the start count ignored, the start count checked
+after the count and region, and only 23 bits of the ping count compared.
 
 Copies of the design with the parity bytes swapped, without the replay tag
 check, without the output enable hold and without the write-stop drop each

@@ -34,6 +34,11 @@ register.
    * - 9, 10
      - on the cell's last sample, the element's exponent
 
+The clamp to 18 bits tests the top two bits of the 19-bit shifted sum, which
+differ exactly when the value lies outside 18 bits, so no compare stands
+between the sum and the magnitudes that clock 6 also forms. With two compares
+there, this path reached only 147 and 149 MHz out of context.
+
 One complex multiplier serves all elements. The link delivers 16 M samples a
 second, 0.133 per core clock, in bursts of 128 at up to one per clock, and the
 pipeline takes one sample every clock, so it never holds the link back.
@@ -52,18 +57,41 @@ cell is 1,000 gets s = 3, because 127 × 4 = 508 < 1,000 ≤ 1,016.
 Trims
 -----
 
-Trims are kept in two banks of 128 that swap roles at ``ping_start``, so the
-trims a ping uses are exactly those written before its start. A trim write
-always goes to the pending bank. After a swap the new pending bank catches up
-by copying the active bank in the background (four clocks an entry, about
-512 clocks in all), and it skips every entry that a trim write has already
-replaced since the swap. Writes during the copy therefore take effect at the
-next ping start, like every other write.
+Trims are kept in two block RAM banks of 128 words, and each element has its
+own active bit that says which bank holds its trim in force. A trim write goes
+to the other bank of its element and sets the element's written bit. A ping
+start that takes the ping registers (``ping_start`` with ``ping_take``) flips
+the active bit of every written element and clears the written bits, all in
+one clock, so the trims a ping uses are exactly those written before its
+start and there is no copy behind the swap. A start under the ping register
+hold (``ping_take`` low) swaps nothing, and the written trims wait for the
+first start that takes them. Starts can therefore follow each other as closely
+as the sequencer issues them.
 
-After a reset both banks are filled with unity, (0x4000, 0), in the same
-way, which takes 128 clocks. A trim write during the fill is kept. A ping
-start during a fill is held until the fill ends. The specification gives at
-least 8 µs (960 clocks) between ping start and sample 0, which covers both.
+Two cases at the swap need care. A write in the clock of the swap counts
+after it, so its element stays written and the next start takes it. To put it
+in the right bank, the write's bank comes from the active bits as they stand
+after a swap of the request's own clock, and the write reaches the block RAM
+two clocks after the request. A trim written in the clock before a swap is
+therefore read from the second clock after the swap on, and a read in the
+clock right after the swap may still get the old trim. No sample comes that close to a start, because the front end needs at
+least 8 µs (960 clocks) between the trigger and sample 0.
+
+Calibration reads both banks at the element's address and looks up the
+element's active bit as it stood in the read clock, and the bit selects the
+bank after both outputs have been registered once more. The read latency
+stays two clocks. Both lookups of an active bit, for a read and for a write,
+take two clocks: the first picks the element's bit in each of the eight groups
+of sixteen elements and the second picks the group, because a 128-way select
+in one clock reached only 158 MHz out of context.
+
+After a reset every active bit points at bank 0, which is filled with unity,
+(0x4000, 0), one element a clock in the clocks that no trim write uses, 128
+clocks in all. A trim write during the fill goes to bank 1 as usual. The fill
+leaves an element alone once a swap has made bank 1 its active bank. It would
+overwrite a trim only if an element were swapped twice within the fill, which
+needs two starts within 128 clocks of the reset, and starts are at least 960
+clocks apart.
 
 Readout
 -------
@@ -108,9 +136,10 @@ quantizer takes no further sample until the next ping start. The sequencer
 drops the ping with cause 7.
 
 ``ping_start`` clears the sample pipeline, the cell halves, the readout and
-both queues, so nothing of the previous ping leaves after it, and swaps the
-trims. The first cell after a ping start may fall in either half, and halves
-are read out in the order in which their cells completed.
+both queues, so nothing of the previous ping leaves after it, and with
+``ping_take`` it swaps the trims. The first cell after a ping start may fall in
+either half, and halves are read out in the order in which their cells
+completed.
 
 Reset
 -----
@@ -123,9 +152,9 @@ the reset, and the trims are unity once the fill has ended 128 clocks later.
 Verification
 ------------
 
-``make -f tb/unit/block_quantizer/unit.mk unit-block-quantizer`` runs six
-pings through the quantizer in Verilator, with the MULT18X18D simulation
-model. ``quant_stimulus.py`` writes the samples and computes every expected
+``make -f tb/unit/block_quantizer/unit.mk unit-block-quantizer`` first runs
+the trim store test below and then eight pings through the quantizer in
+Verilator, with the MULT18X18D simulation model. ``quant_stimulus.py`` writes the samples and computes every expected
 beat, SRAM word and cell energy from the specification's formulas, and checks
 those formulas against the bit-exact model's functions first.
 
@@ -140,18 +169,25 @@ those formulas against the bit-exact model's functions first.
      - all 16,384 beats, 8,192 words and 2 energies match
    * - 1
      - 128 new trims with extremes, element 0 at (-32768, -32768) throughout,
-       trim writes during the background copy
+       trim writes right after the start
      - match, and the late writes do not apply
    * - 2
      - the late writes apply, element 9 saturates in calibration
      - match
    * - 3
+     - a start under the ping register hold, with trim writes before and
+       after it
+     - match with the trims of ping 2
+   * - 4
+     - the next start takes every trim written around ping 3
+     - match
+   * - 5
      - x stream never ready, 3 cells
      - 8 words and one overrun, nothing else
-   * - 4
+   * - 6
      - ping start during the second cell's readout
      - a match up to the cut, nothing after it
-   * - 5
+   * - 7
      - cells 5 and 6, both streams stalled at random
      - match
 
@@ -159,20 +195,37 @@ The check was seen to fail on a quantizer whose exponent compare used < in
 place of ≤. ``unit-block-quantizer-icarus`` runs the same test four-state in
 Icarus (about two minutes) and also fails on any unknown control output after
 reset, which it was seen to do with the reset of ``overrun`` removed. It
-passes. The sample amplitudes cover exponents 0 to 11. Not covered by the
-unit test: a reset in the middle of the trim fill, and a ping start during the
-background copy.
+passes. The sample amplitudes cover exponents 0 to 11. Ping 3 was seen to
+fail on a quantizer that swaps the trims at every ``ping_start``, ignoring
+``ping_take``. Not covered by the unit test: a reset in the middle of the
+trim fill.
+
+``unit-trim-store`` drives ``quant_trim_store`` alone against a reference of
+the swap rule, with a read of a random element in every clock whose result is
+checked two clocks later. Trims are written and a start taken inside the reset
+fill, then starts come two clocks apart with writes between them and in their
+own clocks, the same again with starts under the hold mixed in, and then
+40,000 clocks of random traffic (a write in 40 % of the clocks, starts in runs
+a few clocks apart, a quarter of them under the hold). The only reads left
+unchecked are those of an element written in the clock before a start, made
+in the clock right after it. ``unit-trim-store-mutants`` plants four faults,
+each of which the test catches: the write's bank looked up before the swap of
+its own clock, a write in a swap clock not kept for the next start, the fill
+run over an element that a swap moved to bank 1, and a read in the swap clock
+that sees the new trims. ``unit-trim-store-icarus`` runs the test four-state.
 
 Resources and timing
 --------------------
 
 ``make -f tb/unit/block_quantizer/unit.mk unit-block-quantizer-ooc`` times the
-unit out of context at 160 MHz.
+unit out of context at 160 MHz. The first two rows are the unit with the
+background copy, run again on the same tools beside the unit as it is now.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
+   * - Unit
+     - Seed
      - LUT4
      - TRELLIS_FF
      - CCU2C
@@ -180,23 +233,49 @@ unit out of context at 160 MHz.
      - DP16KD
      - MULT18X18D
      - core_clock
-   * - 1
-     - 1,531
-     - 1,677
+   * - with the copy
+     - 1
+     - 1,558
+     - 1,713
+     - 257
+     - 36
+     - 36
+     - 4
+     - 147.4 MHz
+   * - with the copy
+     - 2
+     - 1,558
+     - 1,713
+     - 257
+     - 36
+     - 36
+     - 4
+     - 148.6 MHz
+   * - now
+     - 1
+     - 1,696
+     - 1,813
      - 239
      - 36
      - 36
      - 4
-     - 169.8 MHz
-   * - 2
-     - 1,531
-     - 1,677
+     - 177.8 MHz
+   * - now
+     - 2
+     - 1,696
+     - 1,813
      - 239
      - 36
      - 36
      - 4
-     - 168.7 MHz
+     - 181.8 MHz
 
-The worst path is the magnitude compare of the peak tracker, two carry chains
-behind the calibrated sample. Of the 36 block RAMs, 32 are the cell buffer,
-two the trim banks, one the peaks and one the square table.
+Both runs of the unit with the copy failed on the clamp of the calibration
+(two compares and two carry chains from the sum to the magnitudes), and did
+not repeat the 169.8 and 168.7 MHz of ``runs/ooc_units.md``. The sign-bit
+test removed that path.
+The worst paths are now the energy square into the element energy (seed 1)
+and the cell buffer output into the readout's rounding (seed 2). The 256
+active and written bits and their lookups cost about 140 LUT4 and 100
+flip-flops more than the copy did. Of the 36 block RAMs, 32 are the cell
+buffer, two the trim banks, one the peaks and one the square table.

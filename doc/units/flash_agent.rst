@@ -42,7 +42,7 @@ Ports
    * - ``flash_write``, ``flash_read``, ``flash_address[15:0]``, ``flash_write_data[31:0]``
      - in
      - register sub-bus for 0x0030 to 0x003F and 0x0400 to 0x043F
-   * - ``flash_done``, ``flash_status[2:0]``, ``flash_read_data[31:0]``
+   * - ``flash_done``, ``flash_status[3:0]``, ``flash_read_data[31:0]``
      - out
      - answer one cycle after the request, two for a page buffer read that is served
    * - ``load_busy``
@@ -187,7 +187,7 @@ Host registers and commands
      - page buffer word, status 4 while a read or program command runs
 
 A command write is answered in the next cycle. Its status is chosen in this
-order: 2 for a value outside 1 to 8, 4 while the agent is busy, then the
+order: 2 for a value outside 1 to 9, 4 while the agent is busy, then the
 command's own checks of the specification's commands table (alignment before
 protection). A command that gets status 0 has started. The agent latches the
 flash address when the command starts, so the host can set the next address
@@ -198,8 +198,8 @@ copy sectors, and in the update region (0x400000 to 0x7FFFFF) unless the boot
 record that counts is empty, a missing record included. The free region is
 always open. Commands 5 and 7 are limited by image, but command 6 runs in both,
 so a confirmed update can always be replaced. The host empties the record
-from the update image and reboots it into golden, which stays while the record
-is empty. The update region is rewritten, and the record is armed from
+from the update image and reboots it into golden with command 9, which stays
+while the record is empty. The update region is rewritten, and the record is armed from
 the golden image, which starts the new update's own trial. A power loss while
 the region is rewritten leaves a unit that powers up in golden.
 
@@ -211,8 +211,8 @@ it while an erase runs.
 Copy writes
 -----------
 
-Commands 4 to 7, command 8 in the golden image with the record at armed, and
-the boot rule write a copy. The target and its sequence count follow the
+Commands 4 to 7, command 8 with the record at armed, and the boot rule write a
+copy. The target and its sequence count follow the
 specification's copy rule. The agent erases the target's sector, programs the
 copy (a configuration copy is 150 words with ``N = 146``, 600 bytes in pages of
 256, 256 and 88 bytes, and a boot record copy is 16 bytes in one page) and
@@ -251,11 +251,18 @@ good read-back drives PROGRAMN low. With confirmed it drives PROGRAMN low at
 once. With empty or tried, or after a core reset that was not a configuration,
 it stays. The update image never applies the rule.
 
-Command 8 answers first and drives PROGRAMN low 2,400 cycles (20 µs) after the
-cycle of its answer, so the reply has left. In the golden image with the record
-at armed it first writes tried as the boot rule does, and PROGRAMN follows
-when both the write and the 2,400 cycles are over. If that write fails, the
-image stays. PROGRAMN then stays low, because the reconfiguration that it
+A reboot names its target image. Command 8 reboots into the update image and
+runs only in the golden image with the record at armed or confirmed. Command 9
+reboots into the golden image and runs only in the update image with the
+record at empty or tried, because golden would start an armed or confirmed
+update again at once. Each gives status 8 in the image that it names, so a
+retry whose reply was lost and that reaches the image that came up never runs
+again, and status 6 when the record does not allow it.
+
+A reboot answers first and drives PROGRAMN low 2,400 cycles (20 µs) after the
+cycle of its answer, so the reply has left. Command 8 with the record at armed
+first writes tried as the boot rule does, and PROGRAMN follows when both the
+write and the 2,400 cycles are over. If that write fails, the image stays. PROGRAMN then stays low, because the reconfiguration that it
 starts also ends the logic that drives it (the pin is open drain with
 ``OPENDRAIN=ON``).
 
@@ -334,20 +341,21 @@ writes the flash images and the expected load results with Python's
        (update image), and run with it empty in both images; the free region
        with the record confirmed
    * - replacing an update
-     - record emptied from the confirmed update, reboot, golden stays, a power
-       loss in an update region erase, golden stays again, armed, trial
+     - record emptied from the confirmed update, command 8 refused with status
+       8, reboot with command 9, golden stays, a power loss in an update
+       region erase, golden stays again, armed, trial
    * - save
      - target, sequence count, untouched counting copy, reload after a cold
        start and a core reset
    * - boot record commands
-     - 5, 6 and 7 and 8 in both images, the trial sequence armed, tried,
-       confirmed
+     - 5, 6, 7, 8 and 9 in both images, the trial sequence armed, tried,
+       confirmed, with commands 8 and 9 refused in the confirmed update
    * - boot rule
      - every record state at a cold start in both images, armed and confirmed
        after a core reset
    * - reboot
-     - every record state in both images, 2,400 cycles exactly or after the
-       tried write
+     - commands 8 and 9 in every record state in both images (statuses 0, 6
+       and 8), 2,400 cycles exactly or after the tried write
    * - power loss
      - during the erase and the program of a configuration copy (first and
        last page) and the program of a boot record copy, then reload of the
@@ -361,13 +369,20 @@ writes the flash images and the expected load results with Python's
      - the load and an erase end at the busy limit
 
 The test made 19,479 checks with none failing, and each of the 41 faults of
-``unit-flash-agent-mutants`` made it fail (``runs/flash_agent.md``). The model
+``unit-flash-agent-mutants`` made it fail (``runs/flash_agent.md``). The
+reboot split added five faults (command 8 accepted in the update image,
+command 9 accepted in golden, command 9 under an armed or confirmed record,
+command 10 accepted, and command 9 without the reboot delay), and the test
+with the reboot cases above, 19,507 checks with none failing, failed on each
+of the 46. The model
 has its own test, ``unit-flash-model``, in which each of its timing and
 protocol checks is given one bad input and must count exactly one error.
 
 Out of context at 160 MHz the agent reached 176.7 and 161.9 MHz on seeds 1
 and 2, with 1,321 LUT4, 810 flip-flops, 177 CCU2C and one DP16KD
-(``runs/flash_agent.md``). To get there, the buffer read, the sequence
+(``runs/flash_agent.md``), and the same figures again when rerun before the
+reboot split. With the split and four-bit statuses it reached 175.4 and 171.4
+MHz with 1,274 LUT4, 811 flip-flops, 193 CCU2C and one DP16KD. To get there, the buffer read, the sequence
 comparisons, the SPI ready flag, the last-word and page-end flags and the
 start of an accepted command were each moved one cycle earlier, the buffer is
 never read in a cycle that writes it, and each copy's last value index is kept

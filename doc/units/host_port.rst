@@ -129,7 +129,7 @@ executed. The status is chosen in this order:
      - a write range that is not wholly writable, or that runs past 0xFFFF
        (nothing is written)
      - 20 bytes
-   * - 1 to 7
+   * - 1 to 8
      - the first register access that did not answer 0. A read word whose
        access failed is 0
      - 20 bytes for a write, 20 + 4 × count for a read
@@ -138,12 +138,12 @@ executed. The status is chosen in this order:
      - 20 bytes for a write, 20 + 4 × count for a read
 
 For example, a write of 0x0004 to 0x0006 gets status 2 and clears no flag,
-while a one-word write to the hold register gets the status of the hold, 0 or
-4. A read may cover the action registers, so reading 0x0028 and 0x0029 as two
+while a one-word write to the hold register gets the status of the hold, 0, 4
+or 8. A read may cover the action registers, so reading 0x0028 and 0x0029 as two
 words returns the last PHY read and the PHY status. When a status 2 for the
 action rule and a status 1 for the range would both apply, the status is 2.
 
-A write is checked against the writable ranges (0x0002 to 0x0006, 0x0010 to
+A write is checked against the writable ranges (0x0002 to 0x0007, 0x0010 to
 0x0019, 0x0020 to 0x0028, 0x0030 to 0x0031, 0x0100 to 0x017F and 0x0400 to
 0x043F) before the first word goes to the register file, because the register
 bus only reports an error after each write. These ranges are a copy of the
@@ -185,7 +185,7 @@ run 5), which is why both now start from registers of the register file.
    * - 0x0000, 0x0001
      - status 1
      - register file
-   * - 0x0002 to 0x0004, 0x0010 to 0x0019, 0x0020 to 0x0027, 0x0100 to 0x017F
+   * - 0x0002 to 0x0004, 0x0007, 0x0010 to 0x0019, 0x0020 to 0x0027, 0x0100 to 0x017F
      - register file
      - register file, 0 for the domain reset and flag clear registers
    * - 0x0005
@@ -218,7 +218,10 @@ A sub-bus has the handshake of the register bus (``hold_*``, ``phy_*`` and
 answers one cycle later, so an access answered by its sub-bus ``n`` cycles after
 the sub-bus request takes ``n + 3`` cycles. The sequencer answers the hold
 sub-bus within 4 cycles, ``mdio_master`` answers a management write when its
-frame is over, and the flash agent answers at once.
+frame is over, and the flash agent answers at once. Statuses are four bits
+wide on the register bus, the hold and flash sub-buses and the readback port,
+because the hold, readback and flash commands can answer status 8. The PHY
+sub-bus keeps three bits and is widened in the register file.
 
 The flash agent is a second master. While ``load_busy`` is high, a host access
 is held in the register file and only goes ahead, and gets its ``reg_done``,
@@ -277,7 +280,7 @@ ping count (bytes 16 to 19), the first word (bytes 20 to 23) and the count,
 holds them, and waits for ``readback_done``. Its status becomes the reply's.
 With status 0 or 7 the reply carries the count's words, read from the
 readback engine's buffer through ``readback_index`` and ``readback_word``, and
-with 2 or 4 it carries none.
+with 2, 4 or 8 it carries none.
 
 .. code-block:: verilog
 
@@ -286,7 +289,7 @@ with 2 or 4 it carries none.
         output wire [31:0] readback_ping, readback_offset,
         output wire [8:0]  readback_count,       // 1 to 256
         input  wire        readback_done,        // pulse, with readback_status
-        input  wire [2:0]  readback_status,      // 0, 2, 4 or 7
+        input  wire [3:0]  readback_status,      // 0, 2, 4, 7 or 8
         output wire [7:0]  readback_index,
         input  wire [31:0] readback_word,        // two cycles after readback_index
 
@@ -544,7 +547,7 @@ Register file ports
         input  wire [15:0] reg_address,
         input  wire [31:0] reg_write_data,
         output wire        reg_done,                // pulse, 3 cycles after a plain access
-        output wire [2:0]  reg_status,
+        output wire [3:0]  reg_status,
         output wire [31:0] reg_read_data,
         input  wire        load_busy, load_write,   // flash agent
         input  wire [15:0] load_address,
@@ -555,6 +558,7 @@ Register file ports
         input  wire [4:0]  status,                  // status register bits 4:0
         input  wire        ping_held, configuration_loaded, update_image,
         output wire        run, transmit_enable,
+        output wire        ping_register_hold,      // bit 0 of 0x0007, to ping_sequencer
         output wire [31:0] ping_period,             // microseconds
         output wire [7:0]  record_cells,            // 1 to 128
         output wire [6:0]  window_start,
@@ -596,6 +600,11 @@ Register file ports
      - status register bits 4:0, 5, 6 and 7, all on core_clock
    * - ``run``, ``transmit_enable``
      - control register bits 0 and 1
+   * - ``ping_register_hold``
+     - bit 0 of the ping register hold register. The register file only keeps
+       it, and the sequencer and the quantizer hold their shadows while it is
+       set. Reads and saves of the ping registers and trims give the values
+       written, held or not
    * - ``ping_period`` to ``report_port``
      - the register values as written, with the clamping below, to be
        shadowed by their users where the register is marked *ping*
@@ -635,8 +644,9 @@ of a control output after the first reset.
 status against the register table, the reset values, that each forwarded
 access reaches exactly its own sub-bus and that every plain access answers in
 three cycles. Stub sub-buses answer late (4, 40 and 3,072 cycles) and with
-statuses 4 and 5, and the test checks that the answer waits for them. It also
-covers the clamping, the pulses, the status bits 5 to 7, every saved register
+statuses 4, 5 and 8, and the test checks that the answer waits for them. It also
+covers the clamping, the pulses, the ping register hold (bit 0 only, a ping
+register written and saved under it, cleared by a reset), the status bits 5 to 7, every saved register
 on the save port, a save in the same cycles as a host read, a host write held
 through a start-up load that writes the same register, and an access in the
 first cycle after a reset that cuts a write.
@@ -667,9 +677,11 @@ traffic right after it. The new cases are:
    * - action registers
      - multi-word writes over hold, release, PHY management and the flash
        command run nothing and get status 2, a hold refused by a sub-bus that
-       answers after 30 cycles, a hold taken, read and released
+       answers after 30 cycles, a hold taken, read and released, a hold
+       refused with status 8, the ping register hold written, read and
+       cleared, and refused together with the release in one write
    * - readback
-     - 4 and 256 words with their request fields, engine statuses 7, 4 and 2,
+     - 4 and 256 words with their request fields, engine statuses 7, 4, 2 and 8,
        counts 0 and 257, region 3 and a payload of the wrong length (no engine
        start), a readback after a write, then the write retried (stored reply,
        not run), a readback with the stored sequence and a retried readback
@@ -689,7 +701,7 @@ traffic right after it. The new cases are:
        read, a read of an absent PHY (0xFFFF), MDC period, high and low times,
        MDIO setup and hold and the frame format checked by the model
 
-``make -f tb/unit/host_port/unit.mk unit-host-port-mutants`` plants thirty
+``make -f tb/unit/host_port/unit.mk unit-host-port-mutants`` plants 35
 faults, one at a time, and fails unless a test catches each. The first nine
 are those of the earlier port (the IPv4 checksum constant, the session in the
 retry match, a single stored reply for every client, older copies executed,
@@ -701,12 +713,18 @@ length, the echo checksum check, the echo reply checksum, the mask of an odd
 echo tail, the prefetch credits, the MDC divider, the write turnaround, the
 management reply that waits for its frame, the read sample, the wait for the
 load, the sub-bus answer, the save timing, the PHY routing, a reset value and
-the order of the status bits. The tests use the port's own PHY models, so a
+the order of the status bits. The last five make the ping register hold
+unwritable in the packet engine's ranges or in the register file, and cut
+status 8 to three bits in the register file, in the command reply and in the
+readback reply. The tests use the port's own PHY models, so a
 shared misreading of the interface description would pass them. The
 top-level testbench, with its own PHY model, is the independent check.
 
 Out of context at 160 MHz (``runs/ooc_units.md``), the packet engine reached
 178.5 and 170.7 MHz on seeds 1 and 2, the register file 166.4 and 164.4 MHz
-and ``mdio_master`` 238.7 and 245.8 MHz. The pads of the host port cannot be
-placed out of context, so the port as a whole is timed only in the full
-route.
+and ``mdio_master`` 238.7 and 245.8 MHz. Rerun on the same tools before the
+changes for status 8 and the ping register hold, the packet engine reached
+184.4 and 181.7 MHz and the register file 169.9 and 164.7 MHz, and after them
+166.1 and 182.7 MHz and 166.8 and 166.4 MHz, all above 160 MHz. The pads of
+the host port cannot be placed out of context, so the port as a whole is timed
+only in the full route.

@@ -46,6 +46,8 @@ Ports
         input  wire [31:0] pps_period, pps_tolerance,   // core cycles, take effect now
         input  wire        slip_clear,               // pulse, clears the sticky slip flag
         input  wire        configuration_valid,      // level from the flash agent, flag 14 when low
+        input  wire        ping_register_hold,       // bit 0 of register 0x0007
+        input  wire [6:0]  start_count,              // bit 6 the update image, bits 5:0 from clock_reset
         output wire        pinging, pps_locked, pps_slip,   // status bits 2, 3 and 4
 
         // hold sub-bus of the register file (0x0005 and 0x0006)
@@ -53,12 +55,12 @@ Ports
         input  wire [15:0] hold_address,
         input  wire [31:0] hold_write_data,
         output wire        hold_done,                // pulse, 3 cycles after the request
-        output wire [2:0]  hold_status,
+        output wire [3:0]  hold_status,
         output wire [31:0] hold_read_data,
 
         // held ping and slot contexts, for the readback engine
         output wire        held_valid,               // also status bit 5
-        output wire [30:0] held_ping,
+        output wire [23:0] held_ping,                // bits 23:0 of the held ping's count
         output wire        held_bank, held_slot,
         output wire [7:0]  held_record_cells,
         input  wire [1:0]  context_read_slot,        // {bank, slot}
@@ -85,6 +87,7 @@ Ports
 
         // ping pipeline
         output wire        ping_start,               // pulse to block_quantizer and the x stream slice
+        output wire        ping_take,                // with ping_start when the start takes new settings
         output wire        mac_ping_start,           // the same pulse for mac_array and the replay slice
         output wire        binning_ping_start,       // the same pulse for lag_binning
         output wire        mac_abort,                // pulse to mac_array's ping_abort
@@ -164,8 +167,8 @@ in the same cycle as ``ping_start``:
 The partner is valid when ping n - 1 exists, its slot is complete, and its
 record covers every window cell of ping n (its record cells at least window
 start plus window length). ``partner_cells`` is then the smaller of the two
-records. The slot table holds a complete bit, the ping count (31 bits) and the
-record length of each of the four slots, all incomplete after a core reset.
+records. The slot table holds a complete bit, bits 23:0 of the ping count and
+the record length of each of the four slots, all incomplete after a core reset.
 The slot being written is marked incomplete at the start and takes the new
 ping's count and record length.
 
@@ -200,6 +203,37 @@ other ping registers two.
 The previous ping is over about 0.6 ms after its last sample (one quantizer
 readout, one MAC schedule, drain and solver), so a period shorter than the
 record time plus 0.6 ms is stretched and flagged on every ping.
+
+Ping register hold
+~~~~~~~~~~~~~~~~~~
+
+While ``ping_register_hold`` is set, a start keeps every setting of the start
+before it: record, window start register, window length, window mode,
+threshold, sound speed, mounting angle and period. The sequencer keeps the
+register values that the last start took, and each of the record, window
+start and window length inputs and the window mode input is replaced by its
+taken value as it enters the stages above, so the window candidates are
+worked out from the held values and the window is still placed on the
+previous ping's bottom in tracking mode. The start itself loads the threshold,
+sound speed, mounting angle and the period's countdown only when it takes the
+registers, and ``ping_take`` goes out with ``ping_start`` to tell the
+quantizer whether to swap its trims.
+
+The hold passes a register of its own and is then delayed to match each
+input, so that every setting of one start sees the hold as it was at the same
+edge, and a start never mixes held and new values. That edge is six cycles
+before the start's decision: a hold that the sequencer samples at the edge
+seven edges before the one that raises ``ping_start`` and ``fe_trigger``
+counts for that start, and a hold first sampled an edge later counts from the
+next start. In particular a hold cleared in the cycle of a ``ping_start``
+keeps that start's settings, and the next start takes the new values.
+
+The taken values are reset to the register file's reset values (period
+100,000 µs, record 16, window start 0, length 4, fixed mode, threshold 0,
+sound speed 24,000 and mounting 0), because a core reset sets the registers
+to those values before the configuration load. A first start after a core
+reset under the hold therefore runs with them, as the quantizer runs with
+unity trims, which is the state that a start after the reset keeps.
 
 Bottom tracking
 ---------------
@@ -283,10 +317,22 @@ Hold and slot contexts
 ----------------------
 
 The hold sub-bus carries the register file's accesses of 0x0005 and 0x0006.
-A request is registered together with a compare of its count against the
+A request is registered together with a compare of its start count (bits
+30:24) against ``start_count`` and of its ping count (bits 23:0) against the
 ping counts of the four slots, a byte at a time. The bytes are joined in the
 next cycle, the hold is taken in the cycle after that, and ``hold_done``
-follows one cycle later, three cycles after the request.
+follows one cycle later, three cycles after the request. ``start_count``
+changes only at a core reset, which also resets the sub-bus, so it is the same
+for the whole request.
+
+The start count is made in ``clock_reset`` and at the top level. Bits 5:0
+count the core resets since configuration, modulo 64, in flip-flops that have
+no reset and start at 0 from the bitstream (yosys keeps the initial value as
+the flip-flop's set or reset value, and Verilator and Icarus start them at 0).
+They step in the first cycle after a core reset ends, which also counts a
+reset from the loss of the PLL's lock, when core_clock may stop, and the reset
+of configuration itself is not counted. Bit 6 is the top level's
+``UPDATE_IMAGE``.
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +340,18 @@ follows one cycle later, three cycles after the request.
    * - Access
      - Status
      - Effect
-   * - write 0x0005, ping count in bits 30:0
-     - 0 when no ping is held and a complete slot holds that count, else 4
-     - ``held_valid`` set, with the slot, count and record length
+   * - write 0x0005, start count in bits 30:24, ping count in bits 23:0
+     - 8 when the start count is not ``start_count``, otherwise 0 when no
+       ping is held and a complete slot holds that count, else 4
+     - with status 0, ``held_valid`` set, with the slot, count and record
+       length
    * - write 0x0006
      - 0 when a ping is held, else 4
      - ``held_valid`` cleared
    * - read 0x0005
      - 0
-     - ``{held_valid, held_ping}``
+     - ``{held_valid, start_count, held_ping}``, with bits 23:0 at 0 when
+       no ping is held
    * - read 0x0006
      - 0
      - 0
@@ -318,6 +367,8 @@ ping in slot 0 moves the start to slot 1 and a release lets the start write
 the released slot. A request two cycles before ``ping_start`` is taken after
 the start, so a hold of that slot's ping gets status 4 and a release leaves
 the start's slot as it was.
+
+A hold with status 8 never moves a start, also in the start's own cycle.
 
 The hold is decided too late in its cycle for the start's loads, so the
 start does not wait for it. In the cycle before, when the bytes are joined,
@@ -528,9 +579,9 @@ Out-of-context timing
      - DP16KD
    * - ``ping_sequencer``
      - 160 MHz
-     - 191.6 MHz seed 1, 204.9 MHz seed 2
-     - 1,087
-     - 2,188
+     - 190.7 MHz seed 1, 223.9 MHz seed 2
+     - 1,129
+     - 2,207
      - 665
      - 0
    * - ``ping_store``
@@ -542,8 +593,11 @@ Out-of-context timing
      - 18
 
 The sequencer also uses 16 TRELLIS_DPR16X4 for the context words. Its worst
-paths are the PPS stamper's age counter (seed 1, 4.6 ns) and the write
-timer's increment (seed 2, 4.9 ns), both inside the unit. The figures are in
+paths are the PPS stamper's slip and lock enables (5.2 ns and 4.5 ns), both
+inside the stamper. The unit before the start count and the ping register
+hold, rerun on the same tools, reached 219.5 and 199.1 MHz with 1,086 LUT4
+and 2,188 flip-flops, so the change costs 43 LUT4 and 19 flip-flops and moves
+the figures within the spread of the seeds. The earlier figures are in
 ``runs/ooc_units.md``. The static placer did not converge on ``ping_store``
 alone (seeds 1 and 2, stopped after 400 s with half the flip-flops
 overlapping). Its figure is from the heap placer on the same netlist.
@@ -565,7 +619,11 @@ the sequencer and its stamper (``logic_depth.py``). yosys's LUT mapper trades
 depth for area wherever the whole image's slack allows, so the count varies a
 little between netlists. The limit is 6 levels. The netlist of run 7 has 7
 registers at 6 levels and none deeper, while that of the integrated image
-before had 369 registers above 5 levels, up to 9.
+before had 369 registers above 5 levels, up to 9. The netlist with the start
+count and the ping register hold fails the check: the three bits of
+``flag_cause`` come out at 7 levels, from the registered drop terms through a
+chain that the mapper built, in logic that the change did not touch, and 8
+registers are at 6. The netlist just before the change passes, at 6 levels.
 
 Ping store
 ----------
@@ -597,8 +655,8 @@ window-close rule, without the drop check on slot completion, with the stamp
 one cycle off, without virtual edges, with the stretch flag taken a cycle
 early, or applying a virtual edge declared after the start each failed it.
 
-The same target then runs the rules test (``sequencer_rules_tb.v``), 42 pings
-of six cells against faster stand-ins. It checks every start's write slot,
+The same target then runs the rules test (``sequencer_rules_tb.v``), at first
+42 pings of six cells against faster stand-ins. It checks every start's write slot,
 window, partner and stream base against a reference of the slot, hold and
 tracking rules, and every report's flags, window and interval. Bottoms lie in
 the middle and at both ends of the record, in a tie and at the ping's own
@@ -624,5 +682,33 @@ cycle late and the window length taken ahead of its window checks. So did
 later copies with a start that ignores the slot worked out ahead for a hold
 of its own cycle, that slot worked out for bank A only, an SRAM reset between
 pings ignored, and a held slot cleared by an SRAM reset.
+
+The rules test then covers the start count and the ping register hold, with
+14 more pings and one after a core reset, the ping registers changing under
+the hold and the sound speed, mounting angle and period driven from the
+testbench. Holds with another start count (bit 6 and the low bits) must get
+status 8 and hold nothing, and so must one that lands in the cycle that
+decides the slot of the next start, which must still write slot 0 of its
+bank. The hold register read must give the present start count and 0 in
+bits 23:0 when nothing is held. Every start's record, window, length, mode,
+period and ``ping_take``, and every report's sound speed and mounting angle,
+are checked against a reference that keeps the settings of the last start
+that took them. The threshold is loaded with the sound speed but is not seen
+in this test, because every bottom energy in it clears every threshold used.
+Two starts run under the hold, the second with the hold cleared in its own
+``ping_start`` cycle, and the next takes every value written meanwhile. The
+hold is then set and cleared at the edge seven before a start's
+``fe_trigger`` edge (counted) and one edge later (not counted), with the
+record, the mode and the sound speed changed each time, so that a start that
+mixes held and new values shows. A ping started under the hold keeps its own
+settings in its context words, and the first start after a core reset under
+the hold runs with the register file's reset values.
+``unit-ping-sequencer-mutants`` plants eleven faults in copies of the
+sequencer, and the rules test fails on each: a hold of another start taken,
+the slot worked out ahead for such a hold, status 4 in place of 8, bit 6 of
+the start count ignored, a hold read that keeps a released ping, record and
+window inputs blind to the hold, the mode's hold tap a cycle late, the
+start's take a cycle early, the period loaded under the hold, and the taken
+record and the sound speed not at their reset values after a core reset.
 ``unit-ping-sequencer-icarus`` runs the first of the two and the rules test
 in Icarus.

@@ -20,7 +20,7 @@ module flash_agent #(
     input  wire [15:0] flash_address,
     input  wire [31:0] flash_write_data,
     output reg         flash_done,
-    output reg  [2:0]  flash_status,
+    output reg  [3:0]  flash_status,
     output wire [31:0] flash_read_data,
 
     output reg         load_busy,
@@ -198,27 +198,31 @@ module flash_agent #(
     wire        protected_region = byte_address[23:22] == 2'b00 || byte_address[23:18] == 6'b111111;
     wire        update_locked    = byte_address[23:22] == 2'b01 && boot_record != EMPTY;
 
-    reg [2:0] command_status;
+    // A reboot names its target, so a retry of it that reaches the image it
+    // started gets status 8 and never runs twice.
+    wire record_settled = boot_record == EMPTY || boot_record == TRIED;
+
+    reg [3:0] command_status;
     always @(*)
-        if (command == 32'd0 || command > 32'd8)
-            command_status = 3'd2;
+        if (command == 32'd0 || command > 32'd9)
+            command_status = 4'd2;
         else if (busy)
-            command_status = 3'd4;
+            command_status = 4'd4;
         else
             case (command[3:0])
-                4'd1:    command_status = page_aligned ? 3'd0 : 3'd2;
-                4'd2:    command_status = !page_aligned ? 3'd2 :
-                                          (protected_region || update_locked) ? 3'd5 : 3'd0;
-                4'd3:    command_status = !sector_aligned ? 3'd2 :
-                                          (protected_region || update_locked) ? 3'd5 : 3'd0;
-                4'd5:    command_status = update_image ? 3'd6 : 3'd0;
-                4'd7:    command_status = (!update_image || boot_record != TRIED) ? 3'd6 : 3'd0;
-                4'd8:    command_status = (!update_image && (boot_record == EMPTY || boot_record == TRIED)) ?
-                                          3'd6 : 3'd0;
-                default: command_status = 3'd0;
+                4'd1:    command_status = page_aligned ? 4'd0 : 4'd2;
+                4'd2:    command_status = !page_aligned ? 4'd2 :
+                                          (protected_region || update_locked) ? 4'd5 : 4'd0;
+                4'd3:    command_status = !sector_aligned ? 4'd2 :
+                                          (protected_region || update_locked) ? 4'd5 : 4'd0;
+                4'd5:    command_status = update_image ? 4'd6 : 4'd0;
+                4'd7:    command_status = (!update_image || boot_record != TRIED) ? 4'd6 : 4'd0;
+                4'd8:    command_status = update_image ? 4'd8 : record_settled ? 4'd6 : 4'd0;
+                4'd9:    command_status = !update_image ? 4'd8 : !record_settled ? 4'd6 : 4'd0;
+                default: command_status = 4'd0;
             endcase
 
-    wire accept = flash_write && is_command && command_status == 3'd0;
+    wire accept = flash_write && is_command && command_status == 4'd0;
 
     // An accepted command starts in the cycle of its answer, one after the
     // request, to keep the status decode off the task sequencer.
@@ -234,18 +238,18 @@ module flash_agent #(
             command_code  <= command[3:0];
         end
 
-    reg [2:0] request_status;
+    reg [3:0] request_status;
     always @(*)
         if (is_page)
-            request_status = agent_owns_page ? 3'd4 : 3'd0;
+            request_status = agent_owns_page ? 4'd4 : 4'd0;
         else if (is_address)
-            request_status = 3'd0;
+            request_status = 4'd0;
         else if (is_command)
-            request_status = flash_write ? command_status : 3'd0;
+            request_status = flash_write ? command_status : 4'd0;
         else if (is_status)
-            request_status = flash_write ? 3'd1 : 3'd0;
+            request_status = flash_write ? 4'd1 : 4'd0;
         else
-            request_status = 3'd1;
+            request_status = 4'd1;
 
     wire [31:0] status_word = {26'd0, load_busy, config_known, boot_record, update_image, busy};
 
@@ -258,7 +262,7 @@ module flash_agent #(
     always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
             flash_done        <= 1'b0;
-            flash_status      <= 3'd0;
+            flash_status      <= 4'd0;
             read_value        <= 32'd0;
             page_read_pending <= 1'b0;
             page_read         <= 1'b0;
@@ -267,7 +271,7 @@ module flash_agent #(
             page_read_pending <= flash_read && host_page;
             page_read         <= page_read_pending;
             flash_done        <= (request && !(flash_read && host_page)) || page_read_pending;
-            flash_status      <= page_read_pending ? 3'd0 : request_status;
+            flash_status      <= page_read_pending ? 4'd0 : request_status;
             read_value        <= !flash_read ? 32'd0 :
                                  is_address  ? {8'd0, byte_address} :
                                  is_status   ? status_word : 32'd0;
@@ -609,7 +613,7 @@ module flash_agent #(
     always @(posedge core_clock or posedge core_reset)
         if (core_reset)
             reboot_count <= 12'd0;
-        else if (accept && command[3:0] == 4'd8)
+        else if (accept && (command[3:0] == 4'd8 || command[3:0] == 4'd9))
             reboot_count <= REBOOT_DELAY[11:0] - 12'd1;
         else if (reboot_count != 12'd0)
             reboot_count <= reboot_count - 12'd1;
@@ -790,7 +794,7 @@ module flash_agent #(
                                 write_sequence <= config_known ? config_sequence + 32'd1 : 32'd1;
                                 task_state     <= T_ERASE_COPY;
                             end
-                            4'd8: begin
+                            4'd8, 4'd9: begin
                                 if (!update_image && boot_record == ARMED) begin
                                     write_boot     <= 1'b1;
                                     write_target   <= boot_known ? !boot_index : 1'b0;

@@ -20,7 +20,7 @@ module packet_engine (
     output wire [15:0]  reg_address,
     output wire [31:0]  reg_write_data,
     input  wire         reg_done,
-    input  wire [2:0]   reg_status,
+    input  wire [3:0]   reg_status,
     input  wire [31:0]  reg_read_data,
     output wire         readback_start,
     output wire [1:0]   readback_region,
@@ -28,7 +28,7 @@ module packet_engine (
     output wire [31:0]  readback_offset,
     output wire [8:0]   readback_count,
     input  wire         readback_done,
-    input  wire [2:0]   readback_status,
+    input  wire [3:0]   readback_status,
     output wire [7:0]   readback_index,
     input  wire [31:0]  readback_word,
     input  wire [47:0]  local_mac,
@@ -220,7 +220,7 @@ module packet_engine (
         covers = first <= address && last >= address;
     endfunction
 
-    wire range_writable = within_range(17'h00002, 17'h00006, range_first, range_last) ||
+    wire range_writable = within_range(17'h00002, 17'h00007, range_first, range_last) ||
                           within_range(17'h00010, 17'h00019, range_first, range_last) ||
                           within_range(17'h00020, 17'h00028, range_first, range_last) ||
                           within_range(17'h00030, 17'h00031, range_first, range_last) ||
@@ -392,7 +392,7 @@ module packet_engine (
     reg [31:0] bus_data;
     reg        bus_busy;
     reg        captured_done;
-    reg [2:0]  captured_status;
+    reg [3:0]  captured_status;
     reg [31:0] captured_data;
 
     assign reg_write      = bus_write;
@@ -799,7 +799,7 @@ module packet_engine (
                         done_count <= done_count + 7'd1;
                         done_all   <= done_count + 7'd1 == word_count[6:0];
                         if (status == 8'd0)
-                            status <= {5'd0, captured_status};
+                            status <= {4'd0, captured_status};
                     end
                     if (done_all)
                         state <= FINISH;
@@ -818,11 +818,11 @@ module packet_engine (
                         bus_busy      <= 1'b0;
                         store_write   <= 1'b1;
                         store_address <= {reply_entry, 7'd5 + done_count};
-                        store_data    <= (captured_status != 3'd0) ? 32'd0 : captured_data;
+                        store_data    <= (captured_status != 4'd0) ? 32'd0 : captured_data;
                         done_count    <= done_count + 7'd1;
                         done_all      <= done_count + 7'd1 == word_count[6:0];
                         if (status == 8'd0)
-                            status <= {5'd0, captured_status};
+                            status <= {4'd0, captured_status};
                     end
                     if (done_all)
                         state <= FINISH;
@@ -838,9 +838,9 @@ module packet_engine (
                 // Words come only with status 0 or 7. The reply is not stored.
                 READBACK_WAIT:
                     if (readback_done) begin
-                        status      <= {5'd0, readback_status};
+                        status      <= {4'd0, readback_status};
                         send_answer <= 1'b1;
-                        if (readback_status == 3'd0 || readback_status == 3'd7) begin
+                        if (readback_status == 4'd0 || readback_status == 4'd7) begin
                             frame_payload_length <= 11'd20 + {count_value, 2'b00};
                             fetch_total          <= count_value;
                         end

@@ -13,7 +13,7 @@ module register_file (
     input  wire [15:0] reg_address,
     input  wire [31:0] reg_write_data,
     output wire        reg_done,
-    output wire [2:0]  reg_status,
+    output wire [3:0]  reg_status,
     output wire [31:0] reg_read_data,
 
     input  wire        load_busy,
@@ -31,6 +31,7 @@ module register_file (
 
     output wire        run,
     output wire        transmit_enable,
+    output wire        ping_register_hold,
     output wire [31:0] ping_period,
     output wire [7:0]  record_cells,
     output wire [6:0]  window_start,
@@ -58,7 +59,7 @@ module register_file (
     output wire [15:0] hold_address,
     output wire [31:0] hold_write_data,
     input  wire        hold_done,
-    input  wire [2:0]  hold_status,
+    input  wire [3:0]  hold_status,
     input  wire [31:0] hold_read_data,
 
     output wire        phy_write,
@@ -74,7 +75,7 @@ module register_file (
     output wire [15:0] flash_address,
     output wire [31:0] flash_write_data,
     input  wire        flash_done,
-    input  wire [2:0]  flash_status,
+    input  wire [3:0]  flash_status,
     input  wire [31:0] flash_read_data
 );
     localparam [31:0] IDENTITY   = 32'h43564C31;
@@ -143,10 +144,11 @@ module register_file (
         ping_listed    <= next_ping_listed;
         network_listed <= next_network_listed;
         listed         <= next_write ?
-            (next_low_group && next_low >= 4'h2 && next_low <= 4'h4) || next_ping_listed ||
-                next_network_listed || next_trim_group :
-            (next_low_group && (next_low <= 4'h4 || next_low == 4'h6)) || next_ping_listed ||
-                next_network_listed || next_trim_group || (next_flash_group && next_low == 4'h1);
+            (next_low_group && ((next_low >= 4'h2 && next_low <= 4'h4) || next_low == 4'h7)) ||
+                next_ping_listed || next_network_listed || next_trim_group :
+            (next_low_group && (next_low <= 4'h4 || next_low == 4'h6 || next_low == 4'h7)) ||
+                next_ping_listed || next_network_listed || next_trim_group ||
+                (next_flash_group && next_low == 4'h1);
         hold_target    <= next_low_group && (next_low == 4'h5 || (next_write && next_low == 4'h6));
         phy_target     <= next_network_group && (next_low == 4'h8 || (!next_write && next_low == 4'h9));
         flash_target   <= next_page_group ||
@@ -165,8 +167,9 @@ module register_file (
     localparam integer SELECT_CLEAR   = 2;
     localparam integer SELECT_PING    = 3;     // 0x0010 to 0x0019
     localparam integer SELECT_NETWORK = 13;    // 0x0020 to 0x0027
+    localparam integer SELECT_HOLD    = 21;    // 0x0007
 
-    reg [20:0] write_select;
+    reg [21:0] write_select;
     reg        write_trim;
     reg [6:0]  write_element;
     reg [31:0] write_value;
@@ -178,15 +181,16 @@ module register_file (
 
     always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
-            write_select <= 21'd0;
+            write_select <= 22'd0;
             write_trim   <= 1'b0;
         end else begin
-            write_select <= 21'd0;
+            write_select <= 22'd0;
             write_trim   <= 1'b0;
             if (access_valid && access_write) begin
                 write_select[SELECT_CONTROL] <= in_low && low_bits == 4'h2;
                 write_select[SELECT_RESET]   <= in_low && low_bits == 4'h3;
                 write_select[SELECT_CLEAR]   <= in_low && low_bits == 4'h4;
+                write_select[SELECT_HOLD]    <= in_low && low_bits == 4'h7;
                 for (index = 0; index < 10; index = index + 1)
                     write_select[SELECT_PING + index] <= in_ping && low_bits == index[3:0];
                 for (index = 0; index < 8; index = index + 1)
@@ -207,6 +211,7 @@ module register_file (
 
     // plain registers
     reg [1:0]  control;
+    reg        ping_hold_reg;
     reg [31:0] ping_period_reg;
     reg [7:0]  record_cells_reg;
     reg [6:0]  window_start_reg;
@@ -231,6 +236,7 @@ module register_file (
     always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
             control              <= 2'b00;
+            ping_hold_reg        <= 1'b0;
             ping_period_reg      <= 32'd100000;
             record_cells_reg     <= 8'd16;
             window_start_reg     <= 7'd0;
@@ -251,6 +257,7 @@ module register_file (
             report_port_reg      <= 16'd5001;
         end else begin
             if (write_select[SELECT_CONTROL])     control              <= value[1:0];
+            if (write_select[SELECT_HOLD])        ping_hold_reg        <= value[0];
             if (write_select[SELECT_PING + 0])    ping_period_reg      <= value;
             if (write_select[SELECT_PING + 1])    record_cells_reg     <= record_value;
             if (write_select[SELECT_PING + 2])    window_start_reg     <= window_start_value;
@@ -321,13 +328,14 @@ module register_file (
     reg [31:0] low_value, ping_value, network_value;
     reg        read_low, read_ping, read_network, read_trim, read_trim_written;
     reg        local_answer;
-    reg [2:0]  local_status;
+    reg [3:0]  local_status;
 
     always @(posedge core_clock) begin
-        case (low_bits[1:0])
-            2'd0:    low_value <= IDENTITY;
-            2'd1:    low_value <= {24'd0, update_image, configuration_loaded, ping_held, status};
-            2'd2:    low_value <= {30'd0, control};
+        case (low_bits[2:0])
+            3'd0:    low_value <= IDENTITY;
+            3'd1:    low_value <= {24'd0, update_image, configuration_loaded, ping_held, status};
+            3'd2:    low_value <= {30'd0, control};
+            3'd7:    low_value <= {31'd0, ping_hold_reg};
             default: low_value <= 32'd0;
         endcase
         case (low_bits)
@@ -353,7 +361,7 @@ module register_file (
             3'd6:    network_value <= report_ip_reg;
             default: network_value <= {16'd0, report_port_reg};
         endcase
-        read_low          <= in_low && low_bits <= 4'h2;
+        read_low          <= in_low && (low_bits <= 4'h2 || low_bits == 4'h7);
         read_ping         <= ping_listed;
         read_network      <= network_listed;
         read_trim         <= in_trim;
@@ -363,10 +371,10 @@ module register_file (
     always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
             local_answer <= 1'b0;
-            local_status <= 3'd0;
+            local_status <= 4'd0;
         end else begin
             local_answer <= access_valid && access_host && !forward;
-            local_status <= listed ? 3'd0 : 3'd1;
+            local_status <= listed ? 4'd0 : 4'd1;
         end
 
     // sub-buses
@@ -405,7 +413,7 @@ module register_file (
 
     // answer
     reg        answered_done, answered_from_sub;
-    reg [2:0]  answered_status;
+    reg [3:0]  answered_status;
     reg        answered_trim, answered_written;
     reg [31:0] plain_value, trim_word, sub_value;
 
@@ -413,7 +421,7 @@ module register_file (
         if (core_reset) begin
             answered_done     <= 1'b0;
             answered_from_sub <= 1'b0;
-            answered_status   <= 3'd0;
+            answered_status   <= 4'd0;
         end else begin
             answered_done <= 1'b0;
             if (local_answer) begin
@@ -424,7 +432,7 @@ module register_file (
                 answered_done     <= 1'b1;
                 answered_from_sub <= 1'b1;
                 answered_status   <= sub_target == TO_HOLD ? hold_status :
-                                     sub_target == TO_PHY  ? phy_status  : flash_status;
+                                     sub_target == TO_PHY  ? {1'b0, phy_status} : flash_status;
             end
         end
 
@@ -500,6 +508,7 @@ module register_file (
     // settings out
     assign run              = control[0];
     assign transmit_enable  = control[1];
+    assign ping_register_hold = ping_hold_reg;
     assign ping_period      = ping_period_reg;
     assign record_cells     = record_cells_reg;
     assign window_start     = window_start_reg;

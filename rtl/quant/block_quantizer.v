@@ -14,6 +14,7 @@ module block_quantizer (
     input  wire [6:0]  trim_element,
     input  wire [31:0] trim_value,
     input  wire        ping_start,
+    input  wire        ping_take,
     input  wire        sample_valid,
     input  wire [6:0]  sample_element,
     input  wire [12:0] sample_index,
@@ -54,8 +55,7 @@ module block_quantizer (
     quant_trim_store trims (
         .core_clock(core_clock), .core_reset(core_reset),
         .trim_write(trim_write), .trim_element(trim_element), .trim_value(trim_value),
-        .ping_start(ping_start),
-        .read_enable(in_valid), .read_element(in_element), .read_value(trim));
+        .swap(ping_start && ping_take), .read_element(in_element), .read_value(trim));
 
     // Sample fields ride along with the multiplier. Position k of each line
     // is the sample k cycles after the input register, and the calibrated

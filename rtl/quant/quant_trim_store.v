@@ -1,10 +1,10 @@
-// Pending and active trim copies of the calibration.
+// Trims of the calibration, taken at a ping start without a copy.
 //
-// Two banks of 128 trims swap roles at ping start, so the new active copy is
-// exact at that edge. The new pending bank then catches up by copying the
-// active one in the background, skipping every entry that a trim write has
-// already replaced, and after a reset both banks are filled with unity the
-// same way. A ping start during a fill is held until the fill ends.
+// Two banks hold each element's trim in force and its pending trim, and an
+// active bit per element says which bank is in force. A trim write goes to its
+// element's other bank and marks the element written, and a swap flips the
+// active bit of every written element at once. After a reset bank zero is
+// filled with unity.
 `default_nettype none
 module quant_trim_store (
     input  wire        core_clock,
@@ -12,144 +12,133 @@ module quant_trim_store (
     input  wire        trim_write,
     input  wire [6:0]  trim_element,
     input  wire [31:0] trim_value,
-    input  wire        ping_start,
-    input  wire        read_enable,
+    input  wire        swap,
     input  wire [6:0]  read_element,
-    output wire [31:0] read_value          // two cycles after read_enable
+    output wire [31:0] read_value          // two cycles after read_element
 );
     localparam [31:0] UNITY = 32'h40000000;
 
-    localparam [1:0] FILL_IDLE  = 2'd0;
-    localparam [1:0] FILL_RESET = 2'd1;
-    localparam [1:0] FILL_COPY  = 2'd2;
-
-    // Fill phases: 0 to 2 read the active entry (copy only), 3 looks up
-    // whether a trim write has replaced the pending entry, 4 writes it.
-    localparam [2:0] PHASE_LOOKUP = 3'd3;
-    localparam [2:0] PHASE_WRITE  = 3'd4;
-
-    // Calibration reads the active bank and writes go to the pending one,
-    // except during the fill after reset, when no sample arrives.
     (* no_rw_check *)
-    reg  [31:0] bank_zero [0:127];
+    reg  [31:0]  bank_zero [0:127];
     (* no_rw_check *)
-    reg  [31:0] bank_one  [0:127];
-    reg  [31:0] read_zero, read_one, held_zero, held_one;
-    reg         active;
+    reg  [31:0]  bank_one  [0:127];
+    reg  [127:0] active;
     reg  [127:0] written;
-    reg  [1:0]  fill;
-    reg  [6:0]  fill_element;
-    reg  [2:0]  phase;
-    reg  [31:0] copy_value;
-    reg         replaced, last_write;
-    reg  [6:0]  last_element;
-    reg         swap_waiting;
+    reg          filling;
+    reg  [6:0]   fill_element;
 
-    // The 128-way lookup is registered, so a trim write in the lookup cycle
-    // itself is caught by comparing the last write's element.
-    wire        write_phase     = fill != FILL_IDLE && phase == PHASE_WRITE;
-    wire        fill_step       = write_phase && !trim_write;
-    wire        skip            = replaced || (last_write && last_element == fill_element);
-    wire        fill_pending    = fill_step && !skip;
-    wire        fill_active     = fill_step && fill == FILL_RESET;
-    wire        pending_enable  = trim_write || fill_pending;
-    wire [6:0]  pending_address = trim_write ? trim_element : fill_element;
-    wire [31:0] pending_data    = trim_write ? trim_value :
-                                  (fill == FILL_RESET) ? UNITY : copy_value;
+    // Swap, and the element bits. A write in the swap cycle counts after the
+    // swap, so the next start takes it.
+    wire [127:0] active_next = swap ? active ^ written : active;
+
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset) begin
+            active  <= 128'd0;
+            written <= 128'd0;
+        end else begin
+            active <= active_next;
+            if (swap)
+                written <= 128'd0;
+            if (trim_write)
+                written[trim_element] <= 1'b1;
+        end
+
+    // reset fill
+    // The fill takes the cycles that no trim write uses, and leaves an
+    // element alone once a swap has made bank one its active bank.
+    wire fill_step = filling && !trim_write;
+
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset) begin
+            filling      <= 1'b1;
+            fill_element <= 7'd0;
+        end else if (fill_step) begin
+            fill_element <= fill_element + 7'd1;
+            if (fill_element == 7'd127)
+                filling <= 1'b0;
+        end
+
+    // Bank writes. The element's active bit is looked up from the bits as
+    // they stand after a swap of the request's own cycle, and the write is
+    // registered once more to keep the lookup off the block RAM inputs. A
+    // trim written in the cycle before a swap is therefore read from the
+    // second cycle after the swap on. A 128-way select does not fit one
+    // cycle, so each lookup picks one element of every group of sixteen in
+    // its first cycle and the group in its second.
+    integer group;
+
+    reg        request_valid, request_fill;
+    reg [6:0]  request_element;
+    reg [31:0] request_value;
+    reg [7:0]  request_groups;
+
+    wire [6:0] element = trim_write ? trim_element : fill_element;
+
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset) begin
+            request_valid <= 1'b0;
+            request_fill  <= 1'b0;
+        end else begin
+            request_valid <= trim_write || fill_step;
+            request_fill  <= !trim_write;
+        end
 
     always @(posedge core_clock) begin
-        replaced     <= written[fill_element];
-        last_element <= trim_element;
+        request_element <= element;
+        request_value   <= trim_write ? trim_value : UNITY;
+        for (group = 0; group < 8; group = group + 1)
+            request_groups[group] <= active_next[{group[2:0], element[3:0]}];
     end
 
-    // Bank writes are registered, to keep the write decision off the block
-    // RAM inputs. A write lands a cycle after its request.
+    wire request_active = request_groups[request_element[6:4]];
+
     reg        zero_write, one_write;
-    reg [6:0]  zero_address, one_address;
-    reg [31:0] zero_data, one_data;
-
-    always @(posedge core_clock) begin
-        zero_address <= active ? pending_address : fill_element;
-        zero_data    <= active ? pending_data : UNITY;
-        one_address  <= !active ? pending_address : fill_element;
-        one_data     <= !active ? pending_data : UNITY;
-    end
+    reg [6:0]  write_element;
+    reg [31:0] write_value;
 
     always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
             zero_write <= 1'b0;
             one_write  <= 1'b0;
-            last_write <= 1'b0;
         end else begin
-            zero_write <= active ? pending_enable : fill_active;
-            one_write  <= !active ? pending_enable : fill_active;
-            last_write <= trim_write;
+            zero_write <= request_valid && (request_fill ? !request_active : request_active);
+            one_write  <= request_valid && !request_fill && !request_active;
         end
+
+    always @(posedge core_clock) begin
+        write_element <= request_element;
+        write_value   <= request_value;
+    end
 
     always @(posedge core_clock)
         if (zero_write)
-            bank_zero[zero_address] <= zero_data;
+            bank_zero[write_element] <= write_value;
 
     always @(posedge core_clock)
         if (one_write)
-            bank_one[one_address] <= one_data;
+            bank_one[write_element] <= write_value;
 
-    // Shared read port, calibration first. Both block RAM outputs are
-    // registered before the bank select, because their clock-to-output time
-    // leaves no room for logic.
-    wire [6:0] read_address = read_enable ? read_element : fill_element;
+    // Calibration reads both banks and selects with the element's active
+    // bit as it stood in the read cycle, looked up in two steps as above.
+    // Both block RAM outputs are registered before the select, because
+    // their clock-to-output time leaves no room for logic.
+    reg [31:0] read_zero, read_one, held_zero, held_one;
+    reg [7:0]  read_groups;
+    reg [2:0]  read_group;
+    reg        held_select;
+    integer    slice;
 
     always @(posedge core_clock) begin
-        read_zero <= bank_zero[read_address];
-        read_one  <= bank_one[read_address];
-        held_zero <= read_zero;
-        held_one  <= read_one;
+        read_zero   <= bank_zero[read_element];
+        read_one    <= bank_one[read_element];
+        for (slice = 0; slice < 8; slice = slice + 1)
+            read_groups[slice] <= active[{slice[2:0], read_element[3:0]}];
+        read_group  <= read_element[6:4];
+        held_zero   <= read_zero;
+        held_one    <= read_one;
+        held_select <= read_groups[read_group];
     end
 
-    assign read_value = active ? held_one : held_zero;
-
-    always @(posedge core_clock)
-        if (phase == 3'd2)
-            copy_value <= read_value;
-
-    // fills and swaps
-    wire fill_done = fill_step && fill_element == 7'd127;
-    wire swap_now  = (ping_start || swap_waiting) && (fill == FILL_IDLE || fill_done);
-
-    always @(posedge core_clock or posedge core_reset)
-        if (core_reset) begin
-            active       <= 1'b0;
-            written      <= 128'd0;
-            fill         <= FILL_RESET;
-            fill_element <= 7'd0;
-            phase        <= PHASE_LOOKUP;
-            swap_waiting <= 1'b0;
-        end else begin
-            if (trim_write)
-                written[trim_element] <= 1'b1;
-
-            if (fill != FILL_IDLE)
-                case (phase)
-                    3'd0:         if (!read_enable) phase <= 3'd1;
-                    PHASE_WRITE:  phase <= (trim_write || fill == FILL_RESET) ? PHASE_LOOKUP : 3'd0;
-                    default:      phase <= phase + 3'd1;
-                endcase
-
-            if (fill_step)
-                fill_element <= fill_element + 7'd1;
-            if (fill_done)
-                fill <= FILL_IDLE;
-
-            if (ping_start && !swap_now)
-                swap_waiting <= 1'b1;
-            if (swap_now) begin
-                swap_waiting <= 1'b0;
-                active       <= ~active;
-                written      <= 128'd0;
-                fill         <= FILL_COPY;
-                fill_element <= 7'd0;
-                phase        <= 3'd0;
-            end
-        end
+    assign read_value = held_select ? held_one : held_zero;
 endmodule
 `default_nettype wire

@@ -25,6 +25,8 @@ module ping_sequencer (
     input  wire [31:0] pps_tolerance,
     input  wire        slip_clear,
     input  wire        configuration_valid,
+    input  wire        ping_register_hold,
+    input  wire [6:0]  start_count,
     output reg         pinging,
     output wire        pps_locked,
     output wire        pps_slip,
@@ -35,12 +37,12 @@ module ping_sequencer (
     input  wire [15:0] hold_address,
     input  wire [31:0] hold_write_data,
     output reg         hold_done,
-    output reg  [2:0]  hold_status,
+    output reg  [3:0]  hold_status,
     output reg  [31:0] hold_read_data,
 
     // held ping and slot contexts, for readback
     output reg         held_valid,
-    output reg  [30:0] held_ping,
+    output reg  [23:0] held_ping,
     output wire        held_bank,
     output wire        held_slot,
     output reg  [7:0]  held_record_cells,
@@ -69,6 +71,7 @@ module ping_sequencer (
 
     // ping pipeline
     output reg         ping_start,
+    output reg         ping_take,
     output reg         mac_ping_start,
     output reg         binning_ping_start,
     output reg         mac_abort,
@@ -130,9 +133,10 @@ module ping_sequencer (
     localparam [2:0] CAUSE_LINK_STOPPED = 3'd6;
     localparam [2:0] CAUSE_OVERRUN      = 3'd7;
 
-    localparam [2:0] STATUS_OK            = 3'd0;
-    localparam [2:0] STATUS_BAD_ADDRESS   = 3'd1;
-    localparam [2:0] STATUS_NOT_AVAILABLE = 3'd4;
+    localparam [3:0] STATUS_OK            = 4'd0;
+    localparam [3:0] STATUS_BAD_ADDRESS   = 4'd1;
+    localparam [3:0] STATUS_NOT_AVAILABLE = 4'd4;
+    localparam [3:0] STATUS_OTHER_START   = 4'd8;
 
     // settings for the next start
     // They pass a few register stages behind the register file, so that a
@@ -146,13 +150,28 @@ module ping_sequencer (
     reg [4:0]  next_length;
     reg [6:0]  next_window_start;
     reg        next_mode;
+    reg        mode_late;
     reg [31:0] next_threshold;
 
+    // While the ping register hold is set, the window inputs run on what the
+    // last start took and a start loads nothing new. The hold is delayed to
+    // match each input's stages, so that every input of one start sees the
+    // hold as it stood six cycles before the decision.
+    reg  [6:0] hold_line;
+    reg  [7:0] taken_record;
+    reg  [4:0] taken_length;
+    reg  [6:0] taken_window_start;
+    reg        taken_mode;
+    reg [39:0] taken_period;
+    wire       start_takes = !hold_line[6];
+
     always @(posedge core_clock) begin
-        next_record       <= record_clamped;
-        next_length       <= length_clamped;
-        next_window_start <= window_start;
-        next_mode         <= window_mode;
+        hold_line         <= {hold_line[5:0], ping_register_hold};
+        next_record       <= hold_line[0] ? taken_record : record_clamped;
+        next_length       <= hold_line[0] ? taken_length : length_clamped;
+        next_window_start <= hold_line[0] ? taken_window_start : window_start;
+        next_mode         <= hold_line[4] ? taken_mode : window_mode;
+        mode_late         <= next_mode;
         next_threshold    <= bottom_threshold;
     end
 
@@ -178,7 +197,7 @@ module ping_sequencer (
     // slot table
     reg [3:0]  slot_complete;
     reg [7:0]  slot_cells [0:3];
-    reg [30:0] slot_ping [0:3];
+    reg [23:0] slot_ping [0:3];
     reg        has_previous;
     reg [1:0]  previous_slot;
     reg [7:0]  previous_cells;
@@ -484,12 +503,14 @@ module ping_sequencer (
     reg        hold_low_five;
     reg        hold_low_six;
     reg        hold_high_zero;
-    reg [30:0] hold_count;
-    reg [15:0] hold_part;
+    reg [23:0] hold_count;
+    reg        hold_same_start;
+    reg [11:0] hold_part;
     reg        hold_evaluate;
     reg [1:0]  hold_evaluate_operation;
     reg        hold_evaluate_known;
-    reg [30:0] hold_evaluate_count;
+    reg        hold_evaluate_start;
+    reg [23:0] hold_evaluate_count;
     reg [3:0]  hold_match;
     reg [1:0]  held_index;
     reg        second_ahead;
@@ -507,8 +528,8 @@ module ping_sequencer (
     wire [3:0] hold_candidates = hold_match & slot_complete;
     wire [1:0] hold_pick       = hold_candidates[0] ? 2'd0 : hold_candidates[1] ? 2'd1 :
                                  hold_candidates[2] ? 2'd2 : 2'd3;
-    wire       hold_take       = hold_evaluate && hold_evaluate_operation == HOLD_HOLD && !held_valid &&
-                                 hold_candidates != 4'b0000;
+    wire       hold_take       = hold_evaluate && hold_evaluate_operation == HOLD_HOLD && hold_evaluate_start &&
+                                 !held_valid && hold_candidates != 4'b0000;
     wire       release_take    = hold_evaluate && hold_evaluate_operation == HOLD_RELEASE && held_valid;
 
     // A hold or release taken in the cycle of a start counts first. The hold
@@ -517,7 +538,7 @@ module ping_sequencer (
     // cycle earlier. By then the slot table can no longer change before the
     // start: the ping before has ended, and the sub-bus carries one request
     // at a time.
-    wire [3:0] match_ahead      = {&hold_part[15:12], &hold_part[11:8], &hold_part[7:4], &hold_part[3:0]};
+    wire [3:0] match_ahead      = {&hold_part[11:9], &hold_part[8:6], &hold_part[5:3], &hold_part[2:0]};
     wire [2:0] candidates_ahead = match_ahead[2:0] & slot_complete[2:0];
     wire       pick_zero_ahead  = ping_count[0] ? candidates_ahead[2] && candidates_ahead[1:0] == 2'b00 :
                                                   candidates_ahead[0];
@@ -525,7 +546,7 @@ module ping_sequencer (
     wire       start_second     = hold_evaluate ? second_ahead : held_zero;
 
     always @(posedge core_clock)
-        second_ahead <= (hold_operation == HOLD_HOLD && !held_valid && pick_zero_ahead) ||
+        second_ahead <= (hold_operation == HOLD_HOLD && hold_same_start && !held_valid && pick_zero_ahead) ||
                         (hold_operation != HOLD_RELEASE && held_zero);
 
     assign held_bank = held_index[1];
@@ -584,6 +605,12 @@ module ping_sequencer (
         else
             ping_start <= start_go;
 
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            ping_take <= 1'b0;
+        else
+            ping_take <= start_go && start_takes;
+
     (* keep *) always @(posedge core_clock or posedge core_reset)
         if (core_reset)
             mac_ping_start <= 1'b0;
@@ -615,10 +642,12 @@ module ping_sequencer (
             start_clear <= start_ready;
 
     // settings of the ping, loaded at the start
+    // The taken values start at the registers' reset values, which a start
+    // under the hold before any other start after a core reset keeps.
     always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
             active_record        <= 8'd1;
-            active_sound         <= 16'd0;
+            active_sound         <= 16'd24000;
             active_mounting      <= 16'd0;
             active_threshold     <= 32'd0;
             record_limit         <= 24'd0;
@@ -626,19 +655,31 @@ module ping_sequencer (
             abandon_limit        <= 24'd0;
             period_left          <= {40{1'b1}};
             current_count        <= 32'd0;
+            taken_record         <= 8'd16;
+            taken_length         <= 5'd4;
+            taken_window_start   <= 7'd0;
+            taken_mode           <= 1'b0;
+            taken_period         <= 40'd11999997;      // 100 ms, three short
         end else begin
             if (!period_done)
                 period_left <= period_left - 40'd1;
             if (start_load) begin
                 active_record    <= start_record;
-                active_sound     <= sound_speed;
-                active_mounting  <= mounting_angle;
-                active_threshold <= next_threshold;
                 record_limit     <= start_record_limit;
                 finish_limit     <= start_finish_limit;
                 abandon_limit    <= start_abandon_limit;
-                period_left      <= period_load;
+                period_left      <= start_takes ? period_load : taken_period;
                 current_count    <= ping_count;
+            end
+            if (start_load && start_takes) begin
+                active_sound       <= sound_speed;
+                active_mounting    <= mounting_angle;
+                active_threshold   <= next_threshold;
+                taken_record       <= start_record;
+                taken_length       <= start_length;
+                taken_window_start <= candidate_register;
+                taken_mode         <= mode_late;
+                taken_period       <= period_load;
             end
         end
 
@@ -665,15 +706,15 @@ module ping_sequencer (
             slot_cells[1]        <= 8'd0;
             slot_cells[2]        <= 8'd0;
             slot_cells[3]        <= 8'd0;
-            slot_ping[0]         <= 31'd0;
-            slot_ping[1]         <= 31'd0;
-            slot_ping[2]         <= 31'd0;
-            slot_ping[3]         <= 31'd0;
+            slot_ping[0]         <= 24'd0;
+            slot_ping[1]         <= 24'd0;
+            slot_ping[2]         <= 24'd0;
+            slot_ping[3]         <= 24'd0;
             has_previous         <= 1'b0;
             previous_slot        <= 2'd0;
             held_valid           <= 1'b0;
             held_index           <= 2'd0;
-            held_ping            <= 31'd0;
+            held_ping            <= 24'd0;
             held_record_cells    <= 8'd0;
             best_energy          <= 52'd0;
             best_cell            <= 7'd0;
@@ -833,7 +874,7 @@ module ping_sequencer (
             if (ping_start) begin
                 ping_running           <= 1'b1;
                 slot_cells[write_slot] <= active_record;
-                slot_ping[write_slot]  <= current_count[30:0];
+                slot_ping[write_slot]  <= current_count[23:0];
                 has_previous           <= 1'b1;
                 previous_slot          <= write_slot;
                 previous_start_time    <= stamp_time;
@@ -1020,30 +1061,32 @@ module ping_sequencer (
         context_read_word    <= context_memory[context_read_address];
     end
 
-    // hold sub-bus, where bit 31 of a hold's ping count is not used
+    // hold sub-bus, where bit 31 of a hold is not used
     // verilator lint_off UNUSEDSIGNAL
     wire hold_unused = hold_write_data[31];
     // verilator lint_on UNUSEDSIGNAL
 
-    // The count is compared with the four slots a byte at a time as the
-    // request comes in, and the bytes are joined in the next cycle.
+    // The start count is compared as the request comes in, and the ping
+    // count with the four slots a byte at a time. The bytes are joined in
+    // the next cycle.
     integer slot;
 
     always @(posedge core_clock) begin
-        hold_written   <= hold_write;
-        hold_low_five  <= hold_address[7:0] == 8'h05;
-        hold_low_six   <= hold_address[7:0] == 8'h06;
-        hold_high_zero <= hold_address[15:8] == 8'h00;
-        hold_count     <= hold_write_data[30:0];
+        hold_written    <= hold_write;
+        hold_low_five   <= hold_address[7:0] == 8'h05;
+        hold_low_six    <= hold_address[7:0] == 8'h06;
+        hold_high_zero  <= hold_address[15:8] == 8'h00;
+        hold_count      <= hold_write_data[23:0];
+        hold_same_start <= hold_write_data[30:24] == start_count;
         for (slot = 0; slot < 4; slot = slot + 1) begin
-            hold_part[slot * 4]     <= slot_ping[slot][7:0] == hold_write_data[7:0];
-            hold_part[slot * 4 + 1] <= slot_ping[slot][15:8] == hold_write_data[15:8];
-            hold_part[slot * 4 + 2] <= slot_ping[slot][23:16] == hold_write_data[23:16];
-            hold_part[slot * 4 + 3] <= slot_ping[slot][30:24] == hold_write_data[30:24];
+            hold_part[slot * 3]     <= slot_ping[slot][7:0] == hold_write_data[7:0];
+            hold_part[slot * 3 + 1] <= slot_ping[slot][15:8] == hold_write_data[15:8];
+            hold_part[slot * 3 + 2] <= slot_ping[slot][23:16] == hold_write_data[23:16];
         end
 
         hold_evaluate_known     <= hold_known;
         hold_evaluate_operation <= hold_operation;
+        hold_evaluate_start     <= hold_same_start;
         hold_evaluate_count     <= hold_count;
         hold_match              <= match_ahead;
     end
@@ -1053,16 +1096,18 @@ module ping_sequencer (
             hold_request   <= 1'b0;
             hold_evaluate  <= 1'b0;
             hold_done      <= 1'b0;
-            hold_status    <= 3'd0;
+            hold_status    <= 4'd0;
             hold_read_data <= 32'd0;
         end else begin
             hold_request  <= hold_write || hold_read;
             hold_evaluate <= hold_request;
             hold_done     <= hold_evaluate;
             if (hold_evaluate) begin
-                hold_read_data <= (hold_evaluate_operation == HOLD_READ) ? {held_valid, held_ping} : 32'd0;
+                hold_read_data <= (hold_evaluate_operation != HOLD_READ) ? 32'd0 :
+                                  {held_valid, start_count, held_valid ? held_ping : 24'd0};
                 case (hold_evaluate_operation)
-                    HOLD_HOLD:    hold_status <= hold_take ? STATUS_OK : STATUS_NOT_AVAILABLE;
+                    HOLD_HOLD:    hold_status <= !hold_evaluate_start ? STATUS_OTHER_START :
+                                                 hold_take ? STATUS_OK : STATUS_NOT_AVAILABLE;
                     HOLD_RELEASE: hold_status <= release_take ? STATUS_OK : STATUS_NOT_AVAILABLE;
                     HOLD_READ:    hold_status <= STATUS_OK;
                     default:      hold_status <= hold_evaluate_known ? STATUS_OK : STATUS_BAD_ADDRESS;

@@ -15,18 +15,19 @@ module readback_engine #(
     input  wire        readback_start,
     input  wire [1:0]  readback_region,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [31:0] readback_ping,      // bit 31 ignored, as the hold register reads it
+    input  wire [31:0] readback_ping,      // hold register layout, bit 31 ignored
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0] readback_offset,
     input  wire [8:0]  readback_count,
     output reg         readback_done,
-    output reg  [2:0]  readback_status,
+    output reg  [3:0]  readback_status,
     input  wire [7:0]  readback_index,
     output reg  [31:0] readback_word,
 
     // sequencer
+    input  wire [6:0]  start_count,
     input  wire        held_valid,
-    input  wire [30:0] held_ping,
+    input  wire [23:0] held_ping,
     input  wire        held_bank,
     input  wire        held_slot,
     input  wire [7:0]  held_record_cells,
@@ -53,10 +54,11 @@ module readback_engine #(
 );
     localparam [16:0] TIMEOUT = TIMEOUT_CYCLES;
 
-    localparam [2:0] STATUS_OK        = 3'd0;
-    localparam [2:0] STATUS_RANGE     = 3'd2;
-    localparam [2:0] STATUS_NOT_HELD  = 3'd4;
-    localparam [2:0] STATUS_PARITY    = 3'd7;
+    localparam [3:0] STATUS_OK          = 4'd0;
+    localparam [3:0] STATUS_RANGE       = 4'd2;
+    localparam [3:0] STATUS_NOT_HELD    = 4'd4;
+    localparam [3:0] STATUS_PARITY      = 4'd7;
+    localparam [3:0] STATUS_OTHER_START = 4'd8;
 
     localparam [1:0] REGION_SAMPLES   = 2'd0;
     localparam [1:0] REGION_EXPONENTS = 2'd1;
@@ -77,6 +79,7 @@ module readback_engine #(
     reg [1:0]  region;
     reg [31:0] offset;
     reg [8:0]  count;
+    reg        start_matches;
     reg        ping_matches;
     reg        bank;
     reg        slot;
@@ -156,15 +159,16 @@ module readback_engine #(
             case (state)
                 IDLE:
                     if (readback_start) begin
-                        state        <= MEASURE;
-                        timer        <= TIMEOUT;
-                        region       <= readback_region;
-                        offset       <= readback_offset;
-                        count        <= readback_count;
-                        ping_matches <= held_valid && readback_ping[30:0] == held_ping;
-                        bank         <= held_bank;
-                        slot         <= held_slot;
-                        record_cells <= held_record_cells;
+                        state         <= MEASURE;
+                        timer         <= TIMEOUT;
+                        region        <= readback_region;
+                        offset        <= readback_offset;
+                        count         <= readback_count;
+                        start_matches <= readback_ping[30:24] == start_count;
+                        ping_matches  <= held_valid && readback_ping[23:0] == held_ping;
+                        bank          <= held_bank;
+                        slot          <= held_slot;
+                        record_cells  <= held_record_cells;
                     end
 
                 MEASURE: begin
@@ -191,7 +195,10 @@ module readback_engine #(
                     lane         <= 2'd0;
                     parity_seen  <= 1'b0;
                     word_address <= offset[11:0];
-                    if (count_bad || region_bad) begin
+                    if (!start_matches) begin
+                        state           <= ANSWER;
+                        readback_status <= STATUS_OTHER_START;
+                    end else if (count_bad || region_bad) begin
                         state           <= ANSWER;
                         readback_status <= STATUS_RANGE;
                     end else if (!ping_matches || !bank_alive) begin

@@ -19,6 +19,7 @@ module clock_reset (
     /* verilator lint_on SYNCASYNCNET */
     output wire core_lock_reset,              // core reset from the PLL lock alone
     output wire cold_start,                   // core level: this core run began with configuration
+    output wire [5:0] start_count,            // core resets since configuration, modulo 64
     output wire sram_reset,
     output wire tx_reset,
     output wire rx_reset,
@@ -155,6 +156,22 @@ module clock_reset (
     end
 
     assign cold_start = cold;
+
+    // The start count steps as a core reset ends, because core_clock may stop
+    // while the PLL is out of lock, and it lives on its initial value like
+    // cold, so the reset it counts leaves it alone.
+    /* verilator lint_off PROCASSINIT */
+    reg [5:0] start_count_value = 6'd0;
+    reg       reset_seen        = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clock) begin
+        reset_seen <= core_reset;
+        if (reset_seen && !core_reset && core_has_run)
+            start_count_value <= start_count_value + 6'd1;
+    end
+
+    assign start_count = start_count_value;
 
     // Requests are stretched to 64 core cycles so that the slowest domain
     // sees its reset for several of its own edges.

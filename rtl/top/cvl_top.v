@@ -66,9 +66,10 @@ module cvl_top #(
     wire core_clock, sram_clock, tx_clock, link_clock, rx_clock;
     wire core_reset, sram_reset, tx_reset, rx_reset, link_reset;
     wire core_lock_reset, cold_start;
+    wire [5:0] core_starts;
     wire [4:0] domain_reset_request;
     wire link_stopped;
-    wire ping_start, mac_ping_start, binning_ping_start, mac_abort;
+    wire ping_start, ping_take, mac_ping_start, binning_ping_start, mac_abort;
 
     clock_reset clocks (
         .oscillator_clock(oscillator_clock), .link_forwarded_clock(link_clock_p),
@@ -76,10 +77,15 @@ module cvl_top #(
         .core_clock(core_clock), .sram_clock(sram_clock), .tx_clock(tx_clock),
         .link_clock(link_clock),
         .core_reset(core_reset), .core_lock_reset(core_lock_reset), .cold_start(cold_start),
+        .start_count(core_starts),
         .sram_reset(sram_reset), .tx_reset(tx_reset),
         .rx_reset(rx_reset), .link_reset(link_reset),
         .domain_reset_request(domain_reset_request), .link_stopped(link_stopped),
         .phy_reset_n(phy_reset_n));
+
+    // start count of the hold and readback, bit 6 the image
+    wire       update_running = UPDATE_IMAGE != 0;
+    wire [6:0] start_count    = {update_running, core_starts};
 
     // The monitor runs on the lock reset alone, so that a requested core reset
     // does not look like a stopped link clock and reset the link domain.
@@ -89,7 +95,7 @@ module cvl_top #(
 
     // register file
     wire        reg_write, reg_read, reg_done;
-    wire [2:0]  reg_status;
+    wire [3:0]  reg_status;
     wire [15:0] reg_address;
     wire [31:0] reg_write_data, reg_read_data;
     wire        window_mode;
@@ -99,7 +105,7 @@ module cvl_top #(
     wire [31:0] load_data, save_data;
     wire        configuration_loaded, configuration_valid;
     wire        hold_write, hold_read, hold_done;
-    wire [2:0]  hold_status;
+    wire [3:0]  hold_status;
     wire [15:0] hold_address;
     wire [31:0] hold_write_data, hold_read_data;
     wire        phy_write, phy_read, phy_done;
@@ -107,17 +113,17 @@ module cvl_top #(
     wire [15:0] phy_address;
     wire [31:0] phy_write_data, phy_read_data;
     wire        flash_write, flash_read, flash_done;
-    wire [2:0]  flash_status;
+    wire [3:0]  flash_status;
     wire [15:0] flash_address;
     wire [31:0] flash_write_data, flash_read_data;
     wire        held_valid;
-    wire [30:0] held_ping;
+    wire [23:0] held_ping;
     wire        held_bank, held_slot;
     wire [7:0]  held_record_cells;
     wire [1:0]  context_read_slot;
     wire [2:0]  context_read_index;
     wire [31:0] context_read_word;
-    wire        run, transmit_enable;
+    wire        run, transmit_enable, ping_register_hold;
     wire [31:0] ping_period, pps_period, pps_tolerance;
     wire [7:0]  record_cells;
     wire [6:0]  window_start;
@@ -143,8 +149,8 @@ module cvl_top #(
         .save_data(save_data),
         .status({pps_slip, pps_locked, pinging, &bank_ready, link_ready}),
         .ping_held(held_valid), .configuration_loaded(configuration_loaded),
-        .update_image(UPDATE_IMAGE != 0),
-        .run(run), .transmit_enable(transmit_enable),
+        .update_image(update_running),
+        .run(run), .transmit_enable(transmit_enable), .ping_register_hold(ping_register_hold),
         .ping_period(ping_period), .record_cells(record_cells),
         .window_start(window_start), .window_length(window_length),
         .sound_speed(sound_speed), .mounting_angle(mounting_angle),
@@ -171,7 +177,7 @@ module cvl_top #(
 
     flash_agent agent (
         .core_clock(core_clock), .core_reset(core_reset),
-        .cold_start(cold_start), .update_image(UPDATE_IMAGE != 0),
+        .cold_start(cold_start), .update_image(update_running),
         .flash_write(flash_write), .flash_read(flash_read), .flash_address(flash_address),
         .flash_write_data(flash_write_data), .flash_done(flash_done), .flash_status(flash_status),
         .flash_read_data(flash_read_data),
@@ -239,7 +245,7 @@ module cvl_top #(
     block_quantizer quantizer (
         .core_clock(core_clock), .core_reset(core_reset),
         .trim_write(trim_write), .trim_element(trim_element), .trim_value(trim_value),
-        .ping_start(ping_start),
+        .ping_start(ping_start), .ping_take(ping_take),
         .sample_valid(sample_valid), .sample_element(sample_element),
         .sample_index(sample_index), .sample_i(sample_i), .sample_q(sample_q),
         .write_valid(quantizer_write_valid), .write_data(quantizer_write_data),
@@ -446,6 +452,7 @@ module cvl_top #(
         .sound_speed(sound_speed), .mounting_angle(mounting_angle),
         .pps_period(pps_period), .pps_tolerance(pps_tolerance), .slip_clear(slip_clear),
         .configuration_valid(configuration_valid),
+        .ping_register_hold(ping_register_hold), .start_count(start_count),
         .window_mode(window_mode), .bottom_threshold(bottom_threshold),
         .hold_write(hold_write), .hold_read(hold_read), .hold_address(hold_address),
         .hold_write_data(hold_write_data), .hold_done(hold_done), .hold_status(hold_status),
@@ -462,7 +469,7 @@ module cvl_top #(
         .link_error_cause(link_error_cause),
         .link_sample_valid(sample_valid), .link_sample_element(sample_element),
         .link_sample_index(sample_index), .link_stopped(link_stopped),
-        .ping_start(ping_start), .mac_ping_start(mac_ping_start),
+        .ping_start(ping_start), .ping_take(ping_take), .mac_ping_start(mac_ping_start),
         .binning_ping_start(binning_ping_start), .mac_abort(mac_abort), .write_slot(write_slot),
         .partner_slot(partner_slot), .partner_cells(partner_cells),
         .active_window_start(active_window_start), .active_window_length(active_window_length),
@@ -491,7 +498,7 @@ module cvl_top #(
     wire [1:0]  readback_region;
     wire [31:0] readback_ping, readback_offset, readback_word;
     wire [8:0]  readback_count;
-    wire [2:0]  readback_status;
+    wire [3:0]  readback_status;
     wire [7:0]  readback_index;
 
     readback_engine #(.TIMEOUT_CYCLES(18000)) readback (
@@ -501,6 +508,7 @@ module cvl_top #(
         .readback_count(readback_count), .readback_done(readback_done),
         .readback_status(readback_status), .readback_index(readback_index),
         .readback_word(readback_word),
+        .start_count(start_count),
         .held_valid(held_valid), .held_ping(held_ping), .held_bank(held_bank),
         .held_slot(held_slot), .held_record_cells(held_record_cells),
         .context_read_slot(context_read_slot), .context_read_index(context_read_index),

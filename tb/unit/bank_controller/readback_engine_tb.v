@@ -22,13 +22,14 @@ module readback_engine_tb;
     reg  [31:0] readback_offset = 32'd0;
     reg  [8:0]  readback_count = 9'd0;
     wire        readback_done;
-    wire [2:0]  readback_status;
+    wire [3:0]  readback_status;
     reg  [7:0]  readback_index = 8'd0;
     wire [31:0] readback_word;
 
     // sequencer stand-in
     reg         held_valid = 1'b0;
-    reg  [30:0] held_ping = 31'd0;
+    reg  [23:0] held_ping = 24'd0;
+    reg  [6:0]  start_count = 7'h23;
     reg         held_bank = 1'b0;
     reg         held_slot = 1'b0;
     reg  [7:0]  held_record_cells = 8'd0;
@@ -158,6 +159,7 @@ module readback_engine_tb;
         .readback_ping(readback_ping), .readback_offset(readback_offset), .readback_count(readback_count),
         .readback_done(readback_done), .readback_status(readback_status),
         .readback_index(readback_index), .readback_word(readback_word),
+        .start_count(start_count),
         .held_valid(held_valid), .held_ping(held_ping), .held_bank(held_bank), .held_slot(held_slot),
         .held_record_cells(held_record_cells),
         .context_read_slot(context_read_slot), .context_read_index(context_read_index),
@@ -206,7 +208,7 @@ module readback_engine_tb;
     // one request: waits for done, checks the status and, for status 0 and
     // 7, every word through the two-cycle read port
     task request(input [1:0] region, input [31:0] ping, input [31:0] offset, input [8:0] count,
-                 input [2:0] status, input integer limit);
+                 input [3:0] status, input integer limit);
         integer cycles;
         integer index;
         begin
@@ -231,7 +233,7 @@ module readback_engine_tb;
             end else if (readback_status !== status) begin
                 $display("  request %0d: status %0d, expected %0d", requests, readback_status, status);
                 fail("wrong readback status");
-            end else if (status == 3'd0 || status == 3'd7) begin
+            end else if (status == 4'd0 || status == 4'd7) begin
                 for (index = 0; index < count; index = index + 1) begin
                     readback_index = index;
                     @(posedge core_clock) #1;
@@ -248,6 +250,11 @@ module readback_engine_tb;
         end
     endtask
 
+    // a ping named as the hold register reads it, with the present start count
+    function [31:0] named(input [23:0] count);
+        named = {1'b0, start_count, count};
+    endfunction
+
     integer cycle;
 
     initial begin
@@ -256,57 +263,68 @@ module readback_engine_tb;
         fill_store;
         slot_0_writer = 1'b1;
 
-        // nothing held
-        request(2'd0, 32'd7, 32'd0, 9'd16, 3'd4, 100);
+        // nothing held, and the same with another start count
+        request(2'd0, named(24'd7), 32'd0, 9'd16, 4'd4, 100);
+        request(2'd0, {1'b0, start_count ^ 7'h01, 24'd7}, 32'd0, 9'd16, 4'd8, 100);
 
         // ping 7 held in slot A1 with 16 cells
-        held_valid = 1'b1; held_ping = 31'd7; held_bank = 1'b0; held_slot = 1'b1; held_record_cells = 8'd16;
+        held_valid = 1'b1; held_ping = 24'd7; held_bank = 1'b0; held_slot = 1'b1; held_record_cells = 8'd16;
 
         // samples, exponents and context, whole and at the ends of their regions
-        request(2'd0, 32'd7, 32'd1000, 9'd256, 3'd0, 2000);
-        request(2'd0, 32'd7, 32'd65535, 9'd1, 3'd0, 2000);
-        request(2'd1, 32'd7, 32'd37, 9'd40, 3'd0, 2000);
-        request(2'd1, 32'd7, 32'd256, 9'd256, 3'd0, 2000);
-        request(2'd2, 32'd7, 32'd0, 9'd8, 3'd0, 200);
-        request(2'd2, 32'd7, 32'd3, 9'd5, 3'd0, 200);
+        request(2'd0, named(24'd7), 32'd1000, 9'd256, 4'd0, 2000);
+        request(2'd0, named(24'd7), 32'd65535, 9'd1, 4'd0, 2000);
+        request(2'd1, named(24'd7), 32'd37, 9'd40, 4'd0, 2000);
+        request(2'd1, named(24'd7), 32'd256, 9'd256, 4'd0, 2000);
+        request(2'd2, named(24'd7), 32'd0, 9'd8, 4'd0, 200);
+        request(2'd2, named(24'd7), 32'd3, 9'd5, 4'd0, 200);
 
         // other held slots
-        held_bank = 1'b1; held_slot = 1'b0; held_record_cells = 8'd128; held_ping = 31'h7FFFFFFF;
-        request(2'd0, 32'h7FFFFFFF, 32'd524032, 9'd256, 3'd0, 2000);
-        request(2'd1, 32'h7FFFFFFF, 32'd4095, 9'd1, 3'd0, 200);
-        request(2'd2, 32'h7FFFFFFF, 32'd7, 9'd1, 3'd0, 200);
-        held_bank = 1'b1; held_slot = 1'b1; held_record_cells = 8'd1; held_ping = 31'd12345;
-        request(2'd0, 32'd12345, 32'd0, 9'd256, 3'd0, 2000);
+        held_bank = 1'b1; held_slot = 1'b0; held_record_cells = 8'd128; held_ping = 24'hFFFFFF;
+        request(2'd0, named(24'hFFFFFF), 32'd524032, 9'd256, 4'd0, 2000);
+        request(2'd1, named(24'hFFFFFF), 32'd4095, 9'd1, 4'd0, 200);
+        request(2'd2, named(24'hFFFFFF), 32'd7, 9'd1, 4'd0, 200);
+        request(2'd2, named(24'h7FFFFF), 32'd7, 9'd1, 4'd4, 200);
+        held_bank = 1'b1; held_slot = 1'b1; held_record_cells = 8'd1; held_ping = 24'd12345;
+        request(2'd0, named(24'd12345), 32'd0, 9'd256, 4'd0, 2000);
 
         // range: past the record, counts of 0 and 257, region 3
-        request(2'd0, 32'd12345, 32'd4095, 9'd2, 3'd2, 100);
-        request(2'd0, 32'd12345, 32'hFFFFFFFF, 9'd1, 3'd2, 100);
-        request(2'd1, 32'd12345, 32'd0, 9'd33, 3'd2, 100);
-        request(2'd2, 32'd12345, 32'd6, 9'd3, 3'd2, 100);
-        request(2'd0, 32'd12345, 32'd0, 9'd0, 3'd2, 100);
-        request(2'd0, 32'd12345, 32'd0, 9'd257, 3'd2, 100);
-        request(2'd3, 32'd12345, 32'd0, 9'd1, 3'd2, 100);
+        request(2'd0, named(24'd12345), 32'd4095, 9'd2, 4'd2, 100);
+        request(2'd0, named(24'd12345), 32'hFFFFFFFF, 9'd1, 4'd2, 100);
+        request(2'd1, named(24'd12345), 32'd0, 9'd33, 4'd2, 100);
+        request(2'd2, named(24'd12345), 32'd6, 9'd3, 4'd2, 100);
+        request(2'd0, named(24'd12345), 32'd0, 9'd0, 4'd2, 100);
+        request(2'd0, named(24'd12345), 32'd0, 9'd257, 4'd2, 100);
+        request(2'd3, named(24'd12345), 32'd0, 9'd1, 4'd2, 100);
 
         // another ping, and the hold register's read value with bit 31 set,
         // which names the held ping because bit 31 is ignored
-        request(2'd0, 32'd12344, 32'd0, 9'd1, 3'd4, 100);
-        request(2'd2, 32'h80003039, 32'd0, 9'd1, 3'd0, 100);
-        request(2'd2, 32'h80003038, 32'd0, 9'd1, 3'd4, 100);
+        request(2'd0, named(24'd12344), 32'd0, 9'd1, 4'd4, 100);
+        request(2'd2, 32'h80000000 | named(24'd12345), 32'd0, 9'd1, 4'd0, 100);
+        request(2'd2, 32'h80000000 | named(24'd12344), 32'd0, 9'd1, 4'd4, 100);
+
+        // Another start count gives status 8 ahead of every other check,
+        // with bit 31 set or clear, in either bit 6 or the low bits.
+        request(2'd2, {1'b0, start_count ^ 7'h40, 24'd12345}, 32'd0, 9'd1, 4'd8, 100);
+        request(2'd0, {1'b1, start_count + 7'h01, 24'd12345}, 32'd0, 9'd4, 4'd8, 100);
+        request(2'd3, {1'b0, start_count ^ 7'h01, 24'd12345}, 32'd0, 9'd0, 4'd8, 100);
+        request(2'd0, {1'b0, start_count ^ 7'h20, 24'd12344}, 32'd0, 9'd1, 4'd8, 100);
+        start_count = start_count + 7'h01;
+        request(2'd2, named(24'd12345), 32'd0, 9'd1, 4'd0, 100);
 
         // parity error in one word, sent as read
         bad_address = {1'b1, 19'd100};
-        request(2'd0, 32'd12345, 32'd90, 9'd20, 3'd7, 2000);
+        request(2'd0, named(24'd12345), 32'd90, 9'd20, 4'd7, 2000);
         bad_address = 20'hFFFFF;
 
         // bank in reset at the start, for every region
         bank_ready = 2'b01;
-        request(2'd0, 32'd12345, 32'd0, 9'd4, 3'd4, 100);
-        request(2'd2, 32'd12345, 32'd0, 9'd4, 3'd4, 100);
+        request(2'd0, named(24'd12345), 32'd0, 9'd4, 4'd4, 100);
+        request(2'd2, named(24'd12345), 32'd0, 9'd4, 4'd4, 100);
         bank_ready = 2'b11;
 
         // bank reset in the middle of a readback
         fork
-            request(2'd0, 32'd12345, 32'd0, 9'd256, 3'd4, 2000);
+            request(2'd0, named(24'd12345), 32'd0, 9'd256, 4'd4, 2000);
             begin
                 repeat (60) @(posedge core_clock);
                 #1 bank_ready = 2'b01;
@@ -317,16 +335,16 @@ module readback_engine_tb;
 
         // a silent bank: status 4 at the time-out, then late words ignored
         bank_silent = 2'b10;
-        request(2'd0, 32'd12345, 32'd0, 9'd256, 3'd4, TIMEOUT + 100);
+        request(2'd0, named(24'd12345), 32'd0, 9'd256, 4'd4, TIMEOUT + 100);
         if (longest < TIMEOUT)
             fail("time-out came early");
         bank_silent = 2'b00;
         repeat (20) @(posedge core_clock);
-        request(2'd0, 32'd12345, 32'd512, 9'd64, 3'd0, 2000);
+        request(2'd0, named(24'd12345), 32'd512, 9'd64, 4'd0, 2000);
 
         // a start while the engine is busy is not taken
         fork
-            request(2'd2, 32'd12345, 32'd0, 9'd8, 3'd0, 200);
+            request(2'd2, named(24'd12345), 32'd0, 9'd8, 4'd0, 200);
             begin
                 repeat (3) @(posedge core_clock);
                 #1 readback_start = 1'b1;

@@ -50,3 +50,27 @@ unit-readback-engine-ooc:
 
 unit-ping-store-ooc:
 	flow/ooc.sh ping_store 160 $(BANK_OOC)/ooc_ping_store - $(STORE_RTL)
+
+# Each fault must make the readback test fail: no status 8, bit 6 of the start
+# count ignored, the start count checked after the range, and 23 bits of the
+# ping count compared.
+READBACK_MUTANTS := \
+    "s/if (!start_matches) begin/if (1'b0) begin/" \
+    "s/readback_ping\[30:24\] == start_count/readback_ping[29:24] == start_count[5:0]/" \
+    "s/if (!start_matches) begin/if (!start_matches \&\& !count_bad \&\& !region_bad) begin/" \
+    "s/readback_ping\[23:0\] == held_ping/readback_ping[22:0] == held_ping[22:0]/"
+
+.PHONY: unit-readback-engine-mutants
+
+unit-readback-engine-mutants:
+	@set -e; index=0; \
+	for edit in $(READBACK_MUTANTS); do \
+	    index=$$((index + 1)); dir=$(BANK_BUILD)/readback_mutant_$$index; mkdir -p $$dir; \
+	    sed "$$edit" $(READBACK_RTL) > $$dir/readback_engine.v; \
+	    if cmp -s $(READBACK_RTL) $$dir/readback_engine.v; then echo "mutant $$index: edit did not apply"; exit 1; fi; \
+	    iverilog -g2012 -o $$dir/tb.vvp -s readback_engine_tb $(READBACK_TB) $$dir/readback_engine.v $(STORE_RTL) \
+	        > $$dir/build.log 2>&1 || { echo "mutant $$index: build failed"; exit 1; }; \
+	    timeout $(BANK_TIMEOUT) vvp -n $$dir/tb.vvp > $$dir/run.log 2>&1 || true; \
+	    if grep -qx PASS $$dir/run.log; then echo "mutant $$index ($$edit) was not caught"; exit 1; fi; \
+	    echo "mutant $$index caught: $$(grep -m1 FAIL $$dir/run.log)"; \
+	done

@@ -1,6 +1,7 @@
 // Block quantizer unit testbench: stimulus lines in, stream transfers out
 //
-// Stimulus lines: "ping", "trim E VALUE", "idle N", "ready X W" (0 low, 1 high,
+// Stimulus lines: "ping", "held" (a ping start under the ping register hold,
+// which keeps the trims), "trim E VALUE", "idle N", "ready X W" (0 low, 1 high,
 // 2 half the cycles, 3 nine cycles in ten), "frame INDEX" followed by 128
 // lines of I and Q, and "end". A transfer on the cycle of a ping start is
 // logged before the ping start, because it belongs to the ping before.
@@ -12,7 +13,7 @@ module block_quantizer_tb;
 
     always #4.167 clock = ~clock;
 
-    reg         trim_write = 1'b0, ping_start = 1'b0, sample_valid = 1'b0;
+    reg         trim_write = 1'b0, ping_start = 1'b0, ping_take = 1'b0, sample_valid = 1'b0;
     reg  [6:0]  trim_element = 7'd0, sample_element = 7'd0;
     reg  [31:0] trim_value = 32'd0;
     reg  [12:0] sample_index = 13'd0;
@@ -29,7 +30,7 @@ module block_quantizer_tb;
     block_quantizer dut (
         .core_clock(clock), .core_reset(reset),
         .trim_write(trim_write), .trim_element(trim_element), .trim_value(trim_value),
-        .ping_start(ping_start),
+        .ping_start(ping_start), .ping_take(ping_take),
         .sample_valid(sample_valid), .sample_element(sample_element),
         .sample_index(sample_index), .sample_i(sample_i), .sample_q(sample_q),
         .write_valid(write_valid), .write_data(write_data), .write_ready(write_ready),
@@ -123,10 +124,12 @@ module block_quantizer_tb;
                 $finish;
             end
             case (word)
-                "ping": begin
+                "ping", "held": begin
                     ping_start <= 1'b1;
+                    ping_take  <= word == "ping";
                     @(posedge clock);
                     ping_start <= 1'b0;
+                    ping_take  <= 1'b0;
                 end
                 "trim": begin
                     count = $fscanf(file, "%h %h", argument, value);

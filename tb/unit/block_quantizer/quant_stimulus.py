@@ -197,6 +197,34 @@ def build(out):
     pings.append(ping)
     segments.append(("full",) + ping.streams() + (0,))
 
+    # writes before and after a start under the ping register hold, which
+    # keeps every trim, and the next start takes them all
+    held_trims = list(next_trims)
+    for element in (2, 9, 64, 126):
+        value = (signed16(rng.randrange(65536)), signed16(rng.randrange(65536)))
+        held_trims[element] = value
+        lines.append(f"trim {element:02x} {value[0] & 0xFFFF:04x}{value[1] & 0xFFFF:04x}")
+    lines.append("held")
+    for element in (3, 64):
+        value = (signed16(rng.randrange(65536)), signed16(rng.randrange(65536)))
+        held_trims[element] = value
+        lines.append(f"trim {element:02x} {value[0] & 0xFFFF:04x}{value[1] & 0xFFFF:04x}")
+    lines.append("idle 200")
+    ping = Ping(next_trims, random_raw(rng, 1))
+    send_cells(ping.raw, gap=2)
+    lines.append("idle 12000")
+    pings.append(ping)
+    segments.append(("full",) + ping.streams() + (0,))
+
+    lines.append("ping")
+    lines.append("idle 200")
+    next_trims = held_trims
+    ping = Ping(next_trims, random_raw(rng, 1))
+    send_cells(ping.raw, gap=2)
+    lines.append("idle 12000")
+    pings.append(ping)
+    segments.append(("full",) + ping.streams() + (0,))
+
     # no MAC ready: the readout stops with sixteen beats queued, so the SRAM
     # stream gets eight words, and the third cell overruns
     lines.append("ping")

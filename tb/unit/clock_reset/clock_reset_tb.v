@@ -1,4 +1,5 @@
-// Clock and reset unit testbench: core reset request, cold start flag, domain requests and lock loss
+// Clock and reset unit testbench: core reset request, cold start flag, start count, domain requests
+// and lock loss
 //
 // Every check counts core_clock edges from the cycle that carries the request
 // pulse. The PLLs are the simulation models, so a stopped oscillator takes the
@@ -17,6 +18,7 @@ module clock_reset_tb;
 
     wire core_clock, sram_clock, tx_clock, link_clock;
     wire core_reset, core_lock_reset, cold_start, sram_reset, tx_reset, rx_reset, link_reset;
+    wire [5:0] start_count;
     wire phy_reset_n;
     reg  [4:0] domain_reset_request = 5'd0;
     reg  link_stopped = 1'b0;
@@ -26,6 +28,7 @@ module clock_reset_tb;
         .rx_clock(rx_clock),
         .core_clock(core_clock), .sram_clock(sram_clock), .tx_clock(tx_clock), .link_clock(link_clock),
         .core_reset(core_reset), .core_lock_reset(core_lock_reset), .cold_start(cold_start),
+        .start_count(start_count),
         .sram_reset(sram_reset), .tx_reset(tx_reset), .rx_reset(rx_reset), .link_reset(link_reset),
         .domain_reset_request(domain_reset_request), .link_stopped(link_stopped),
         .phy_reset_n(phy_reset_n));
@@ -74,7 +77,27 @@ module clock_reset_tb;
         if (watch_others && (link_reset || tx_reset || rx_reset || sram_reset || core_lock_reset))
             fail("another domain's reset rose during a requested core reset");
 
+    // The start count may change only as a core reset ends, which shows in
+    // the second cycle after the release.
+    reg [5:0] count_seen;
+    reg [1:0] reset_line = 2'b11;
+    reg       settled = 1'b0;
+
+    always @(posedge core_clock) begin
+        if (settled && reset_line == 2'b00 && start_count !== count_seen)
+            fail($sformatf("start count changed from %0d to %0d outside the end of a core reset",
+                           count_seen, start_count));
+        count_seen <= start_count;
+        reset_line <= {reset_line[0], core_reset};
+    end
+
+    task automatic expect_count(input integer value, input string after);
+        if (start_count !== value[5:0])
+            fail($sformatf("start count %0d after %s, expected %0d", start_count, after, value));
+    endtask
+
     longint first_pulse;
+    integer resets;
 
     initial begin
         // power-up, once the core clock runs and its reset has been seen
@@ -83,6 +106,8 @@ module clock_reset_tb;
         repeat (20) @(posedge core_clock);
         if (cold_start !== 1'b1)
             fail("cold_start is not 1 after configuration");
+        expect_count(0, "configuration");
+        settled = 1'b1;
         rise_cycle = -1;
         fall_cycle = -1;
 
@@ -102,6 +127,9 @@ module clock_reset_tb;
             fail($sformatf("core reset held for %0d cycles, not 64 and the synchronizer's 3", fall_cycle - rise_cycle));
         if (cold_start !== 1'b0)
             fail("cold_start is still 1 after a requested core reset");
+        @(posedge core_clock);
+        @(posedge core_clock);
+        expect_count(1, "one requested core reset");
 
         // the second request must not have started another reset
         rise_cycle = -1;
@@ -117,6 +145,8 @@ module clock_reset_tb;
         if (rise_cycle - pulse_cycle != 2400)
             fail($sformatf("a request after a reset took %0d cycles", rise_cycle - pulse_cycle));
         wait (fall_cycle >= 0);
+        repeat (2) @(posedge core_clock);
+        expect_count(2, "two requested core resets");
 
         // the other requests still reset their own domains
         repeat (10) @(posedge core_clock);
@@ -145,6 +175,16 @@ module clock_reset_tb;
         repeat (20) @(posedge core_clock);
         if (cold_start !== 1'b0)
             fail("cold_start is set again after a lock loss");
+        expect_count(3, "two requested resets and a lock loss");
+
+        // the count wraps at 64
+        for (resets = 4; resets <= 65; resets = resets + 1) begin
+            request(4);
+            wait (core_reset === 1'b1);
+            wait (core_reset === 1'b0);
+            repeat (2) @(posedge core_clock);
+            expect_count(resets % 64, $sformatf("%0d core resets", resets));
+        end
 
         if (failures == 0)
             $display("PASS: clock_reset checks passed");
@@ -154,7 +194,7 @@ module clock_reset_tb;
     end
 
     initial begin
-        #100_000_000;
+        #2_000_000_000;
         $display("FAIL: time-out");
         $finish;
     end

@@ -7,7 +7,7 @@ CLOCK_UNIT_VFLAGS  := --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-
                       --x-assign unique --x-initial unique
 CLOCK_UNIT_TIMEOUT ?= 300
 
-.PHONY: unit-clock-reset unit-clock-reset-lint unit-clock-reset-mutants
+.PHONY: unit-clock-reset unit-clock-reset-icarus unit-clock-reset-lint unit-clock-reset-mutants
 
 unit-clock-reset: $(CLOCK_UNIT_BUILD)/obj/clock_reset_tb
 	timeout $(CLOCK_UNIT_TIMEOUT) $(CLOCK_UNIT_BUILD)/obj/clock_reset_tb +verilator+seed+5 \
@@ -19,17 +19,28 @@ $(CLOCK_UNIT_BUILD)/obj/clock_reset_tb: $(CLOCK_UNIT_RTL) $(CLOCK_UNIT_MODELS) $
 	verilator $(CLOCK_UNIT_VFLAGS) --top-module clock_reset_tb -Mdir $(@D) -o clock_reset_tb \
 	    $(CLOCK_UNIT_DIR)/clock_reset_tb.v $(CLOCK_UNIT_RTL) $(CLOCK_UNIT_MODELS)
 
+# The same test four-state, where the start count must come up 0 from its initial value too
+unit-clock-reset-icarus:
+	mkdir -p $(CLOCK_UNIT_BUILD)/icarus
+	iverilog -g2012 -o $(CLOCK_UNIT_BUILD)/icarus/clock_reset_tb.vvp -s clock_reset_tb \
+	    $(CLOCK_UNIT_DIR)/clock_reset_tb.v $(CLOCK_UNIT_RTL) $(CLOCK_UNIT_MODELS)
+	timeout 900 vvp -n $(CLOCK_UNIT_BUILD)/icarus/clock_reset_tb.vvp | tee $(CLOCK_UNIT_BUILD)/icarus/run.txt
+	grep -q "^PASS" $(CLOCK_UNIT_BUILD)/icarus/run.txt
+
 unit-clock-reset-lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps flow/lint.vlt --top-module clock_reset \
 	    $(CLOCK_UNIT_RTL) $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # Each fault must make the test fail: the request delay one cycle short, the
-# request counter cleared by the reset it makes, and a cold start flag that a
-# requested reset does not clear.
+# request counter cleared by the reset it makes, a cold start flag that a
+# requested reset does not clear, a start count that counts the reset of
+# configuration, and one that wraps at 32.
 CLOCK_UNIT_MUTANTS := \
     "s/CORE_RESET_DELAY = 12'd2400/CORE_RESET_DELAY = 12'd2399/" \
     "s/posedge core_clock or posedge core_lock_reset)/posedge core_clock or posedge core_reset)/" \
-    "s/if (core_reset \&\& core_has_run)/if (core_lock_reset \&\& core_has_run)/"
+    "s/if (core_reset \&\& core_has_run)/if (core_lock_reset \&\& core_has_run)/" \
+    "s/if (reset_seen \&\& !core_reset \&\& core_has_run)/if (reset_seen \&\& !core_reset)/" \
+    "s/start_count_value + 6'd1/{1'b0, start_count_value[4:0] + 5'd1}/"
 
 unit-clock-reset-mutants:
 	@set -e; index=0; \

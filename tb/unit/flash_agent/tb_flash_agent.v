@@ -17,7 +17,7 @@ module tb_flash_agent;
     reg  [15:0] flash_address = 16'd0;
     reg  [31:0] flash_write_data = 32'd0;
     wire        flash_done;
-    wire [2:0]  flash_status;
+    wire [3:0]  flash_status;
     wire [31:0] flash_read_data;
     wire        load_busy, load_write, save_read;
     wire [15:0] load_address, save_address;
@@ -154,7 +154,7 @@ module tb_flash_agent;
         input         is_write;
         input  [15:0] address;
         input  [31:0] data;
-        output [2:0]  status;
+        output [3:0]  status;
         output [31:0] value;
         integer waited;
         begin
@@ -179,13 +179,13 @@ module tb_flash_agent;
         end
     endtask
 
-    reg [2:0]  answer_status;
+    reg [3:0]  answer_status;
     reg [31:0] answer_value;
 
     task write_register;
         input [15:0] address;
         input [31:0] data;
-        input [2:0]  want;
+        input [3:0]  want;
         begin
             access(1'b1, address, data, answer_status, answer_value);
             check("write status", answer_status, want);
@@ -194,7 +194,7 @@ module tb_flash_agent;
 
     task read_register;
         input [15:0] address;
-        input [2:0]  want;
+        input [3:0]  want;
         begin
             access(1'b0, address, 32'd0, answer_status, answer_value);
             check("read status", answer_status, want);
@@ -203,7 +203,7 @@ module tb_flash_agent;
 
     task command;
         input [31:0] value;
-        input [2:0]  want;
+        input [3:0]  want;
         begin
             access(1'b1, 16'h0031, value, answer_status, answer_value);
             check("command status", answer_status, want);
@@ -357,11 +357,12 @@ module tb_flash_agent;
     task reboot_case;
         input [8*32-1:0] image;
         input            update;
-        input [2:0]      want;
+        input [31:0]     value;
+        input [3:0]      want;
         begin
             power_up(image, update, update);
-            command(32'd8, want);
-            if (want == 3'd0) begin
+            command(value, want);
+            if (want == 4'd0) begin
                 wait_programn(40000);
                 if (update || boot_state == CONFIRMED)
                     check("programn 2,400 cycles after the reply", programn_cycle - done_cycle, 2400);
@@ -614,8 +615,8 @@ module tb_flash_agent;
             check("page buffer cleared by a reset", answer_value, 32'd0);
         end
         command(32'd0, 3'd2);
-        command(32'd9, 3'd2);
-        command(32'h80000001, 3'd2);
+        command(32'd10, 3'd2);
+        command(32'h80000009, 3'd2);
 
         // read a page
         scenario = "command 1";
@@ -659,7 +660,7 @@ module tb_flash_agent;
         command(32'd3, 3'd0);
         read_register(16'h0032, 3'd0);
         check("busy bit while erasing", answer_value[0], 1);
-        for (k = 1; k <= 8; k = k + 1)
+        for (k = 1; k <= 9; k = k + 1)
             command(k, 3'd4);
         command(32'd0, 3'd2);
         command(32'd12, 3'd2);
@@ -744,6 +745,7 @@ module tb_flash_agent;
         check("record empty", boot_state, EMPTY);
         command(32'd7, 3'd6);
         command(32'd8, 3'd6);
+        command(32'd9, 4'd8);
         command(32'd5, 3'd0);
         wait_idle(40000);
         check("record armed", boot_state, ARMED);
@@ -760,7 +762,8 @@ module tb_flash_agent;
         $sformat(file, "%0s/../copies.hex", images);
         $writememh(file, flash.memory, 24'hFC0000, 24'hFFFFFF);
 
-        // trial: golden writes tried and reboots, the update confirms and reboots
+        // trial: golden writes tried and reboots, the update confirms and stays,
+        // since a reboot into golden would start the confirmed update again
         scenario = "update trial";
         power_up("", 1'b1, 1'b0);
         wait_programn(40000);
@@ -775,9 +778,10 @@ module tb_flash_agent;
         wait_idle(40000);
         check("record confirmed", boot_state, CONFIRMED);
         command(32'd7, 3'd6);
-        command(32'd8, 3'd0);
-        wait_programn(5000);
-        check("update reboot 2,400 cycles after the reply", programn_cycle - done_cycle, 2400);
+        command(32'd8, 4'd8);
+        command(32'd9, 3'd6);
+        wait_cycles(5000);
+        check("update stays when confirmed", programn, 1);
         power_up("", 1'b1, 1'b0);
         wait_programn(5000);
         check("golden starts a confirmed update at once", programn_cycle - load_end_cycle < 10, 1);
@@ -798,8 +802,10 @@ module tb_flash_agent;
         check("record empty from the update image", boot_state, EMPTY);
         scenario = "replace, empty, update image";
         update_region_case(3'd0);
-        command(32'd8, 3'd0);
+        command(32'd8, 4'd8);
+        command(32'd9, 3'd0);
         wait_programn(5000);
+        check("update reboot into golden 2,400 cycles after the reply", programn_cycle - done_cycle, 2400);
         scenario = "replace, golden";
         power_up("", 1'b1, 1'b0);
         wait_cycles(30000);
@@ -852,14 +858,22 @@ module tb_flash_agent;
         scenario = "boot rule update cold confirmed";
         boot_rule_case("boot_confirmed", 1'b1, 1'b1, 1'b0, CONFIRMED);
 
-        // reboot command in every image and record state
-        scenario = "reboot golden empty";
-        reboot_case("boot_empty", 1'b0, 3'd6);
-        scenario = "reboot golden tried";
-        reboot_case("boot_tried", 1'b0, 3'd6);
-        scenario = "reboot golden confirmed";
-        reboot_case("boot_confirmed", 1'b0, 3'd0);
-        scenario = "reboot golden armed";
+        // both reboot commands in every image and record state
+        scenario = "reboot to golden, golden empty";
+        reboot_case("boot_empty", 1'b0, 32'd9, 4'd8);
+        scenario = "reboot to golden, golden armed";
+        reboot_case("boot_armed", 1'b0, 32'd9, 4'd8);
+        scenario = "reboot to golden, golden tried";
+        reboot_case("boot_tried", 1'b0, 32'd9, 4'd8);
+        scenario = "reboot to golden, golden confirmed";
+        reboot_case("boot_confirmed", 1'b0, 32'd9, 4'd8);
+        scenario = "reboot to update, golden empty";
+        reboot_case("boot_empty", 1'b0, 32'd8, 4'd6);
+        scenario = "reboot to update, golden tried";
+        reboot_case("boot_tried", 1'b0, 32'd8, 4'd6);
+        scenario = "reboot to update, golden confirmed";
+        reboot_case("boot_confirmed", 1'b0, 32'd8, 4'd0);
+        scenario = "reboot to update, golden armed";
         $sformat(file, "%0s/boot_armed.hex", images);
         flash.load_image(file);
         power_up("", 1'b0, 1'b0);
@@ -868,14 +882,22 @@ module tb_flash_agent;
         wait_programn(40000);
         check("programn after the reply and the tried write", programn_cycle - done_cycle > 2400, 1);
         check("tried written by the reboot", boot_state, TRIED);
-        scenario = "reboot update empty";
-        reboot_case("boot_empty", 1'b1, 3'd0);
-        scenario = "reboot update armed";
-        reboot_case("boot_armed", 1'b1, 3'd0);
-        scenario = "reboot update tried";
-        reboot_case("boot_tried", 1'b1, 3'd0);
-        scenario = "reboot update confirmed";
-        reboot_case("boot_confirmed", 1'b1, 3'd0);
+        scenario = "reboot to update, update empty";
+        reboot_case("boot_empty", 1'b1, 32'd8, 4'd8);
+        scenario = "reboot to update, update armed";
+        reboot_case("boot_armed", 1'b1, 32'd8, 4'd8);
+        scenario = "reboot to update, update tried";
+        reboot_case("boot_tried", 1'b1, 32'd8, 4'd8);
+        scenario = "reboot to update, update confirmed";
+        reboot_case("boot_confirmed", 1'b1, 32'd8, 4'd8);
+        scenario = "reboot to golden, update empty";
+        reboot_case("boot_empty", 1'b1, 32'd9, 4'd0);
+        scenario = "reboot to golden, update armed";
+        reboot_case("boot_armed", 1'b1, 32'd9, 4'd6);
+        scenario = "reboot to golden, update tried";
+        reboot_case("boot_tried", 1'b1, 32'd9, 4'd0);
+        scenario = "reboot to golden, update confirmed";
+        reboot_case("boot_confirmed", 1'b1, 32'd9, 4'd6);
 
         // confirm only in the update image with the record at tried
         scenario = "confirm golden tried";

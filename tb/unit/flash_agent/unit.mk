@@ -70,7 +70,10 @@ unit-flash-agent-lint:
 #  update image, 30 update region never locked, 31 only its lower half locked, 32 locked only when
 #  confirmed, 33 free region locked too, 34 always 146 values loaded, 35 count 0 accepted,
 #  36 no upper count limit, 37 count bits 31:14 ignored, 38 CRC always after 146 values,
-#  39 load one word early, 40 no early end on a bad count, 41 saved copy with count 147.
+#  39 load one word early, 40 no early end on a bad count, 41 saved copy with count 147,
+#  42 reboot into the update accepted in the update image, 43 reboot into golden accepted in
+#  golden, 44 reboot into golden under an armed or confirmed record, 45 command 10 accepted,
+#  46 no reboot delay for command 9.
 FLASH_MUTANTS := \
     "rtl/flash/flash_agent.v|s/check_crc     <= word_register == ~crc;/check_crc <= 1'b1;/" \
     "rtl/flash/flash_agent.v|s/check_magic <= word_register == magic;/check_magic <= 1'b1;/" \
@@ -81,9 +84,9 @@ FLASH_MUTANTS := \
     "rtl/flash/flash_agent.v|s/byte_address\[23:22\] == 2'b00/byte_address[23:21] == 3'b000/" \
     "rtl/flash/flash_agent.v|s/page_aligned     = byte_address\[7:0\] == 8'd0/page_aligned = byte_address[1:0] == 2'd0/" \
     "rtl/flash/flash_agent.v|s/else if (busy)/else if (1'b0)/" \
-    "rtl/flash/flash_agent.v|s/command_status = update_image ? 3'd6 : 3'd0;/command_status = 3'd0;/" \
+    "rtl/flash/flash_agent.v|s/command_status = update_image ? 4'd6 : 4'd0;/command_status = 4'd0;/" \
     "rtl/flash/flash_agent.v|s/(!update_image || boot_record != TRIED)/(!update_image)/" \
-    "rtl/flash/flash_agent.v|s/(boot_record == EMPTY || boot_record == TRIED)/(boot_record == EMPTY)/" \
+    "rtl/flash/flash_agent.v|s/record_settled = boot_record == EMPTY || boot_record == TRIED;/record_settled = boot_record == EMPTY;/" \
     "rtl/flash/flash_agent.v|s/REBOOT_DELAY\[11:0\] - 12'd1/REBOOT_DELAY[11:0]/" \
     "rtl/flash/flash_agent.v|s/write_target   <= config_known ? !config_index/write_target <= config_known ? config_index/" \
     "rtl/flash/flash_agent.v|s/config_sequence + 32'd1/config_sequence + 32'd2/" \
@@ -112,7 +115,12 @@ FLASH_MUTANTS := \
     "rtl/flash/flash_agent.v|s/penultimate_index <= word_register\[13:0\] + 14'd2;/penultimate_index <= penultimate_index;/" \
     "rtl/flash/flash_agent.v|s/{config_index, load_index + 8'd3}/{config_index, load_index + 8'd2}/" \
     "rtl/flash/flash_agent.v|s/last_word         <= !(check_magic \&\& count_ok);/last_word <= 1'b0;/" \
-    "rtl/flash/flash_agent.v|s/word_register <= {24'd0, SAVED_VALUES};/word_register <= {24'd0, SAVED_VALUES} + 32'd1;/"
+    "rtl/flash/flash_agent.v|s/word_register <= {24'd0, SAVED_VALUES};/word_register <= {24'd0, SAVED_VALUES} + 32'd1;/" \
+    "rtl/flash/flash_agent.v|s/command_status = update_image ? 4'd8 : record_settled/command_status = update_image ? 4'd0 : record_settled/" \
+    "rtl/flash/flash_agent.v|s/command_status = !update_image ? 4'd8 : !record_settled/command_status = !update_image ? 4'd0 : !record_settled/" \
+    "rtl/flash/flash_agent.v|s/!update_image ? 4'd8 : !record_settled ? 4'd6 : 4'd0;/!update_image ? 4'd8 : 4'd0;/" \
+    "rtl/flash/flash_agent.v|s/command > 32'd9/command > 32'd10/" \
+    "rtl/flash/flash_agent.v|s/(command\[3:0\] == 4'd8 || command\[3:0\] == 4'd9)/(command[3:0] == 4'd8)/"
 
 FLASH_MUTANT_JOBS ?= 3
 

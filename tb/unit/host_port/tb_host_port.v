@@ -47,7 +47,7 @@ module tb_host_port;
 
     // design
     wire         reg_write, reg_read, reg_done;
-    wire [2:0]   reg_status;
+    wire [3:0]   reg_status;
     wire [15:0]  reg_address;
     wire [31:0]  reg_write_data, reg_read_data;
     wire [47:0]  local_mac, report_mac;
@@ -59,7 +59,7 @@ module tb_host_port;
     wire         port_ready;
     reg  [4:0]   status_bits = 5'b01011;
 
-    wire        run, transmit_enable, slip_clear, trim_write, window_mode;
+    wire        run, transmit_enable, ping_register_hold, slip_clear, trim_write, window_mode;
     wire [31:0] ping_period, pps_period, pps_tolerance, trim_value, bottom_threshold;
     wire [7:0]  record_cells;
     wire [6:0]  window_start, trim_element;
@@ -71,7 +71,7 @@ module tb_host_port;
     wire [1:0]  readback_region;
     wire [31:0] readback_ping, readback_offset, readback_word;
     wire [8:0]  readback_count;
-    wire [2:0]  readback_status;
+    wire [3:0]  readback_status;
     wire [7:0]  readback_index;
 
     wire        hold_write, hold_read, phy_write, phy_read, flash_write, flash_read;
@@ -79,7 +79,7 @@ module tb_host_port;
     wire [31:0] hold_write_data, phy_write_data, flash_write_data;
     reg         hold_done = 1'b0, flash_done = 1'b0;
     wire        phy_done;
-    reg  [2:0]  hold_status = 3'd0, flash_status = 3'd0;
+    reg  [3:0]  hold_status = 4'd0, flash_status = 4'd0;
     wire [2:0]  phy_status;
     reg  [31:0] hold_read_data = 32'd0, flash_read_data = 32'd0;
     wire [31:0] phy_read_data;
@@ -117,7 +117,8 @@ module tb_host_port;
         .load_busy(load_busy), .load_write(load_write), .load_address(load_address),
         .load_data(load_data), .save_read(1'b0), .save_address(16'd0), .save_data(save_data),
         .status(status_bits), .ping_held(1'b0), .configuration_loaded(1'b0), .update_image(1'b0),
-        .run(run), .transmit_enable(transmit_enable), .ping_period(ping_period),
+        .run(run), .transmit_enable(transmit_enable), .ping_register_hold(ping_register_hold),
+        .ping_period(ping_period),
         .record_cells(record_cells), .window_start(window_start), .window_length(window_length),
         .sound_speed(sound_speed), .mounting_angle(mounting_angle),
         .pps_period(pps_period), .pps_tolerance(pps_tolerance),
@@ -155,7 +156,7 @@ module tb_host_port;
 
     // hold sub-bus, answered after hold_latency cycles like the sequencer would
     integer    hold_latency = 4;
-    reg  [2:0] hold_answer = 3'd0;
+    reg  [3:0] hold_answer = 4'd0;
     integer    hold_accesses = 0;
     integer    hold_wait = -1;
     reg        hold_held = 1'b0;
@@ -177,9 +178,9 @@ module tb_host_port;
         else if (hold_wait == 0) begin
             hold_wait = -1;
             hold_done      <= 1'b1;
-            hold_status    <= hold_was_write ? hold_answer : 3'd0;
+            hold_status    <= hold_was_write ? hold_answer : 4'd0;
             hold_read_data <= {hold_held, hold_count};
-            if (hold_was_write && hold_answer == 3'd0) begin
+            if (hold_was_write && hold_answer == 4'd0) begin
                 hold_held  = hold_at == 16'h0005;
                 hold_count = hold_at == 16'h0005 ? hold_last_data[30:0] : hold_count;
             end
@@ -193,14 +194,14 @@ module tb_host_port;
         flash_done <= flash_write || flash_read;
         if (flash_write || flash_read) begin
             flash_accesses  = flash_accesses + 1;
-            flash_status    <= 3'd0;
+            flash_status    <= 4'd0;
             flash_read_data <= {16'hF1A5, flash_address};
         end
     end
 
     // readback engine, serving readback_pattern after readback_delay cycles
     integer    readback_delay = 20;
-    reg  [2:0] readback_answer = 3'd0;
+    reg  [3:0] readback_answer = 4'd0;
     integer    readback_starts = 0;
     integer    readback_moves = 0;
     integer    readback_countdown = -1;
@@ -1131,12 +1132,12 @@ module tb_host_port;
         check_frame("retry after a transmit reset");
 
         // single writes on each side of every writable range, with values that change nothing
-        for (i = 0; i < 26; i = i + 1) begin
+        for (i = 0; i < 27; i = i + 1) begin
             case (i)
                 0:  begin probe_address = 16'h0001; probe_value = 32'd0;        probe_status = 8'd1; end
                 1:  begin probe_address = 16'h0002; probe_value = 32'd3;        probe_status = 8'd0; end
                 2:  begin probe_address = 16'h0004; probe_value = 32'd0;        probe_status = 8'd0; end
-                3:  begin probe_address = 16'h0007; probe_value = 32'd0;        probe_status = 8'd1; end
+                3:  begin probe_address = 16'h0007; probe_value = 32'd0;        probe_status = 8'd0; end
                 4:  begin probe_address = 16'h000F; probe_value = 32'd0;        probe_status = 8'd1; end
                 5:  begin probe_address = 16'h0010; probe_value = 32'd2000;     probe_status = 8'd0; end
                 6:  begin probe_address = 16'h0019; probe_value = 32'd0;        probe_status = 8'd0; end
@@ -1158,6 +1159,7 @@ module tb_host_port;
                 22: begin probe_address = 16'h043F; probe_value = 32'd0;        probe_status = 8'd0; end
                 23: begin probe_address = 16'h0440; probe_value = 32'd0;        probe_status = 8'd1; end
                 24: begin probe_address = 16'h0006; probe_value = 32'd0;        probe_status = 8'd0; end
+                25: begin probe_address = 16'h0008; probe_value = 32'd0;        probe_status = 8'd1; end
                 default: begin probe_address = 16'h0000; probe_value = 32'd0;   probe_status = 8'd1; end
             endcase
             command(8'h01, 32'h5A5A_0002, 32'd80 + i, probe_address, 16'd1);
@@ -1292,7 +1294,29 @@ module tb_host_port;
         port_write(32'd8, 16'h0006, 32'd0, 8'd0);
         check_frame("release");
         check(!hold_held, "released");
+        hold_answer = 4'd8;
+        port_write(32'd9, 16'h0005, 32'h0100_0009, 8'd8);
+        check_frame("hold of an earlier start, status 8");
+        check(!hold_held, "hold of an earlier start not taken");
+        hold_answer = 4'd0;
         hold_latency = 4;
+
+        // ping register hold, a plain register
+        port_write(32'd10, 16'h0007, 32'hFFFF_FFFF, 8'd0);
+        check_frame("ping register hold set");
+        check(ping_register_hold, "ping register hold on");
+        port_read(32'd11, 16'h0007, 32'd1);
+        check_frame("ping register hold read");
+        port_write(32'd12, 16'h0007, 32'd0, 8'd0);
+        check_frame("ping register hold cleared");
+        check(!ping_register_hold, "ping register hold off");
+        command(8'h01, TEST_SESSION, 32'd13, 16'h0006, 16'd2);
+        add32(32'd0); add32(32'd1);
+        port_send;
+        reply_header(8'h01, TEST_SESSION, 32'd13, 16'h0006, 16'd2, 8'd2);
+        port_expect;
+        check_frame("release and ping register hold in one write");
+        check(!ping_register_hold, "refused write left the hold clear");
 
         // readback, words from the stub engine in order
         i = readback_starts;
@@ -1311,22 +1335,27 @@ module tb_host_port;
         check_frame("readback of 256 words");
         show_latency("readback of 256 words, engine 20 cycles", command_end_time);
         check(seen_region == 2'd2 && seen_count == 9'd256, "largest readback request");
-        readback_answer = 3'd7;
+        readback_answer = 4'd7;
         readback_command(32'd11, 16'd1, 16'd5, 32'd9, 32'd7);
         port_send;
         readback_reply(32'd11, 16'd1, 16'd5, 8'd7, 32'd7);
         check_frame("readback with a parity error keeps its words");
-        readback_answer = 3'd4;
+        readback_answer = 4'd4;
         readback_command(32'd12, 16'd0, 16'd5, 32'd9, 32'd7);
         port_send;
         readback_reply(32'd12, 16'd0, 16'd5, 8'd4, 32'd7);
         check_frame("readback not available");
-        readback_answer = 3'd2;
+        readback_answer = 4'd2;
         readback_command(32'd13, 16'd0, 16'd5, 32'd9, 32'h7FFF_FFFF);
         port_send;
         readback_reply(32'd13, 16'd0, 16'd5, 8'd2, 32'd0);
         check_frame("readback out of range");
-        readback_answer = 3'd0;
+        readback_answer = 4'd8;
+        readback_command(32'd18, 16'd0, 16'd5, 32'h0100_0009, 32'd7);
+        port_send;
+        readback_reply(32'd18, 16'd0, 16'd5, 8'd8, 32'd7);
+        check_frame("readback of an earlier start, status 8");
+        readback_answer = 4'd0;
         check(readback_moves == 0, "readback request held until done");
 
         // requests refused before the engine starts

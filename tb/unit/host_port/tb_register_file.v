@@ -11,7 +11,7 @@ module tb_register_file;
     reg  [15:0] reg_address = 16'd0;
     reg  [31:0] reg_write_data = 32'd0;
     wire        reg_done;
-    wire [2:0]  reg_status;
+    wire [3:0]  reg_status;
     wire [31:0] reg_read_data;
     reg  [4:0]  status = 5'b10110;
     reg         ping_held = 1'b0;
@@ -26,7 +26,7 @@ module tb_register_file;
     reg  [15:0] save_address = 16'd0;
     wire [31:0] save_data;
 
-    wire        run, transmit_enable, slip_clear, trim_write, window_mode;
+    wire        run, transmit_enable, ping_register_hold, slip_clear, trim_write, window_mode;
     wire [31:0] ping_period, pps_period, pps_tolerance, trim_value, local_ip, report_ip, bottom_threshold;
     wire [7:0]  record_cells;
     wire [6:0]  window_start, trim_element;
@@ -39,7 +39,8 @@ module tb_register_file;
     wire [15:0] hold_address, phy_address, flash_address;
     wire [31:0] hold_write_data, phy_write_data, flash_write_data;
     reg         hold_done = 1'b0, phy_done = 1'b0, flash_done = 1'b0;
-    reg  [2:0]  hold_status = 3'd0, phy_status = 3'd0, flash_status = 3'd0;
+    reg  [3:0]  hold_status = 4'd0, flash_status = 4'd0;
+    reg  [2:0]  phy_status = 3'd0;
     reg  [31:0] hold_read_data = 32'd0, phy_read_data = 32'd0, flash_read_data = 32'd0;
 
     register_file registers (
@@ -52,7 +53,8 @@ module tb_register_file;
         .save_data(save_data),
         .status(status), .ping_held(ping_held), .configuration_loaded(configuration_loaded),
         .update_image(update_image),
-        .run(run), .transmit_enable(transmit_enable), .ping_period(ping_period),
+        .run(run), .transmit_enable(transmit_enable), .ping_register_hold(ping_register_hold),
+        .ping_period(ping_period),
         .record_cells(record_cells), .window_start(window_start), .window_length(window_length),
         .sound_speed(sound_speed), .mounting_angle(mounting_angle),
         .pps_period(pps_period), .pps_tolerance(pps_tolerance),
@@ -89,7 +91,7 @@ module tb_register_file;
     // the register table, independent of the design
     function listed;
         input [15:0] address;
-        listed = address <= 16'h0006 || (address >= 16'h0010 && address <= 16'h0019) ||
+        listed = address <= 16'h0007 || (address >= 16'h0010 && address <= 16'h0019) ||
                  (address >= 16'h0020 && address <= 16'h0029) ||
                  (address >= 16'h0030 && address <= 16'h0032) ||
                  (address >= 16'h0100 && address <= 16'h017F) ||
@@ -145,7 +147,8 @@ module tb_register_file;
     // wait counts down in the cycle of the request too, because the stub sees the
     // request one edge late.
     integer    hold_latency = 2, phy_latency = 1, flash_latency = 1;
-    reg  [2:0] hold_answer = 3'd0, phy_answer = 3'd0, flash_answer = 3'd0;
+    reg  [3:0] hold_answer = 4'd0, flash_answer = 4'd0;
+    reg  [2:0] phy_answer = 3'd0;
     integer    hold_accesses = 0, phy_accesses = 0, flash_accesses = 0, stray_answers = 0;
     reg [15:0] last_sub_address;
     reg [31:0] last_sub_data;
@@ -202,7 +205,7 @@ module tb_register_file;
 
     // bus cycles, each waits for reg_done and counts the cycles from the request
     reg [31:0] read_value;
-    reg [2:0]  read_status;
+    reg [3:0]  read_status;
     integer    latency;
     integer    done_pulses = 0;
 
@@ -244,7 +247,7 @@ module tb_register_file;
             end
             read_value  = reg_read_data;
             read_status = reg_status;
-            if (!reg_done) read_status = 3'd7;
+            if (!reg_done) read_status = 4'd15;
         end
     endtask
 
@@ -407,6 +410,16 @@ module tb_register_file;
         bus_write(16'h0002, 32'hFFFF_FFFE); bus_read(16'h0002);
         check(read_value == 32'd2 && !run && transmit_enable, "control keeps 2 bits");
 
+        // ping register hold, bit 0 only, and the host sees the values written under it
+        bus_write(16'h0007, 32'hFFFF_FFFF); bus_read(16'h0007);
+        check(read_value == 32'd1 && ping_register_hold && read_status == 4'd0, "ping register hold set");
+        bus_write(16'h0014, 32'd23456); bus_read(16'h0014);
+        check(read_value == 32'd23456 && sound_speed == 16'd23456, "ping register written under the hold");
+        save(16'h0014);  check(saved == 32'd23456, "save under the hold");
+        bus_write(16'h0007, 32'hFFFF_FFFE); bus_read(16'h0007);
+        check(read_value == 32'd0 && !ping_register_hold, "ping register hold cleared by bit 0");
+        bus_write(16'h0014, 32'hFFFF_5DC0);
+
         // pulses and write-only registers
         bus_write(16'h0003, 32'h0000_001C);
         @(negedge core_clock);
@@ -436,7 +449,10 @@ module tb_register_file;
         bus_write(16'h0005, 32'h0000_0007);
         check(latency == 43 && read_status == 3'd4, "late hold answer waited for, status 4");
         check(last_sub_data == 32'h7 && last_sub_write, "hold count on the sub-bus");
-        hold_answer = 3'd0;
+        hold_answer = 4'd8;
+        bus_write(16'h0005, 32'h0100_0007);
+        check(read_status == 4'd8, "hold status 8 passed through");
+        hold_answer = 4'd0;
         bus_read(16'h0005);
         check(read_value == 32'hA0A0_0005 && read_status == 3'd0, "hold read through the sub-bus");
         hold_latency = 4;
@@ -446,10 +462,13 @@ module tb_register_file;
         bus_write(16'h0028, 32'h8025_0000);
         check(latency == 3075 && read_status == 3'd0, "PHY frame answered when it ends");
         phy_latency = 1;
-        flash_answer = 3'd5;
+        flash_answer = 4'd5;
         bus_write(16'h0031, 32'd3);
-        check(read_status == 3'd5, "flash status passed through");
-        flash_answer = 3'd0;
+        check(read_status == 4'd5, "flash status passed through");
+        flash_answer = 4'd8;
+        bus_write(16'h0031, 32'd9);
+        check(read_status == 4'd8, "flash status 8 passed through");
+        flash_answer = 4'd0;
         @(negedge core_clock);
         done_before = done_pulses;
         repeat (50) @(negedge core_clock);
@@ -502,6 +521,7 @@ module tb_register_file;
         check(last_trim_element == 7'h30 && last_trim_value == 32'h3333_4444, "loaded trim reaches the quantizer");
 
         // reset in mid-traffic, then a write in the first cycle after it
+        bus_write(16'h0007, 32'd1);
         @(negedge core_clock);
         reg_write      = 1'b1;
         reg_address    = 16'h0105;
@@ -525,6 +545,8 @@ module tb_register_file;
         check(saved == 32'h40000000, "trims save unity after reset");
         bus_read(16'h0015);
         check(read_value == 32'd0 && mounting_angle == 16'd0, "registers back to reset values");
+        bus_read(16'h0007);
+        check(read_value == 32'd0 && !ping_register_hold, "ping register hold clear after reset");
         check(domain_reset_request == 5'd0 && !slip_clear && !trim_write, "no pulse after reset");
 
         $display("register_file unit test: %0d checks, %0d failures", checks, failures);

@@ -53,7 +53,9 @@ unit-host-port-lint:
 # echo checksum, its reply and the tail of an odd message, 20 the prefetch credits,
 # 21 to 24 the MDIO clock, turnaround, reply and read sample, and 25 to 30 the
 # register file's load wait, sub-bus answer, save timing, PHY routing, a reset value
-# and the status bits.
+# and the status bits. Faults 31 to 35 make the ping register hold unwritable on the
+# wire and in the register file, and cut status 8 to three bits in the register file,
+# the command reply and the readback reply.
 HOST_MUTANTS := \
     "rtl/host/packet_engine.v|s/20'h0C511/20'h0C510/" \
     "rtl/host/packet_engine.v|s/entry_session\[entry\] == command_session/1'b1/" \
@@ -62,12 +64,12 @@ HOST_MUTANTS := \
     "rtl/host/packet_engine.v|s/: encode(oldest)/: 2'd3/" \
     "rtl/host/rgmii_receive.v|s/crc == CRC_RESIDUE \&\&//" \
     "rtl/host/rgmii_transmit.v|s/(sent >= 6'd59) ? FCS : PAD/FCS/" \
-    "rtl/host/register_file.v|s/(in_low \&\& low_bits >= 4'h2 \&\& low_bits <= 4'h4)/(in_low \&\& low_bits <= 4'h4)/" \
+    "rtl/host/register_file.v|s/(next_low >= 4'h2 \&\& next_low <= 4'h4)/(next_low <= 4'h4)/" \
     "rtl/host/packet_engine.v|s/17'h00010, 17'h00019/17'h00010, 17'h0001A/" \
     "rtl/host/packet_engine.v|s/(opcode == 8'h01 \&\& action_in_range)/1'b0/" \
     "rtl/host/packet_engine.v|s/take_readback <= for_us \&\& is_command \&\& is_readback;/take_readback <= for_us \&\& is_command \&\& is_readback \&\& !is_retry;/" \
     "rtl/host/packet_engine.v|s/fetch_next      <= building_echo ? 8'd10 : 8'd0;/fetch_next      <= building_echo ? 8'd10 : 8'd1;/" \
-    "rtl/host/packet_engine.v|s/readback_status == 3'd0 || readback_status == 3'd7/readback_status != 3'd2/" \
+    "rtl/host/packet_engine.v|s/readback_status == 4'd0 || readback_status == 4'd7/readback_status != 4'd2/" \
     "rtl/host/packet_engine.v|s/word_count <= 16'd256 \&\& first_address <= 16'd2/word_count <= 16'd256/" \
     "rtl/host/packet_engine.v|s/readback_go   <= readback_ok;/readback_go   <= 1'b1;/" \
     "rtl/host/packet_engine.v|s/11'd20 + {count_value, 2'b00}/11'd16 + {count_value, 2'b00}/" \
@@ -82,9 +84,14 @@ HOST_MUTANTS := \
     "rtl/host/register_file.v|s/wire load_owns    = load_busy || load_write;/wire load_owns    = load_write;/" \
     "rtl/host/register_file.v|s/local_answer <= access_valid \&\& access_host \&\& !forward;/local_answer <= access_valid \&\& access_host;/" \
     "rtl/host/register_file.v|s/if (save_stage)/if (save_read)/" \
-    "rtl/host/register_file.v|s/wire phy_target     = in_network \&\& (access_write ? low_bits == 4'h8 :/wire phy_target     = in_network \&\& (access_write ? low_bits >= 4'h8 :/" \
+    "rtl/host/register_file.v|s/(next_low == 4'h8 || (!next_write \&\& next_low == 4'h9))/(next_low[3] || (!next_write \&\& next_low == 4'h9))/" \
     "rtl/host/register_file.v|s/bottom_threshold_reg <= 32'd0;/bottom_threshold_reg <= 32'd1;/" \
-    "rtl/host/register_file.v|s/{24'd0, update_image, configuration_loaded, ping_held, status}/{24'd0, configuration_loaded, update_image, ping_held, status}/"
+    "rtl/host/register_file.v|s/{24'd0, update_image, configuration_loaded, ping_held, status}/{24'd0, configuration_loaded, update_image, ping_held, status}/" \
+    "rtl/host/packet_engine.v|s/17'h00002, 17'h00007/17'h00002, 17'h00006/" \
+    "rtl/host/register_file.v|s/write_select\[SELECT_HOLD\]    <= in_low \&\& low_bits == 4'h7;/write_select[SELECT_HOLD]    <= 1'b0;/" \
+    "rtl/host/register_file.v|s/answered_status   <= sub_target == TO_HOLD ? hold_status :/answered_status   <= sub_target == TO_HOLD ? {1'b0, hold_status[2:0]} :/" \
+    "rtl/host/packet_engine.v|s/status <= {4'd0, captured_status};/status <= {5'd0, captured_status[2:0]};/" \
+    "rtl/host/packet_engine.v|s/status      <= {4'd0, readback_status};/status      <= {5'd0, readback_status[2:0]};/"
 
 # HOST_MUTANT_FIRST and HOST_MUTANT_LAST pick a range of the list, to run it in parts.
 HOST_MUTANT_FIRST ?= 1

@@ -1,9 +1,9 @@
-// Ping sequencer unit test: hold and release, slot contexts, bottom tracking,
-// report validity of late drops, SRAM resets and flag 14
+// Ping sequencer unit test: hold and release, start count, ping register hold, slot contexts,
+// bottom tracking, report validity of late drops, SRAM resets and flag 14
 `timescale 1ps/1ps
 `default_nettype none
 module sequencer_rules_tb;
-    localparam integer PINGS      = 48;
+    localparam integer PINGS      = 60;
     localparam integer SAMPLE_GAP = 40;      // cycles between stand-in samples
     localparam integer MAC_TIME   = 2000;    // stand-in MAC time per position
     localparam integer PERIOD_US  = 300;
@@ -19,6 +19,11 @@ module sequencer_rules_tb;
     reg  [4:0]  window_length = 5'd3;
     reg         window_mode = 1'b0;
     reg  [31:0] bottom_threshold = 32'd1000;
+    reg  [31:0] ping_period = PERIOD_US;
+    reg  [15:0] sound_speed = 16'd24000;
+    reg  [15:0] mounting_angle = 16'h1234;
+    reg         ping_register_hold = 1'b0;
+    reg  [6:0]  start_count = 7'h45;
     reg         configuration_valid = 1'b1;
 
     // hold sub-bus and context port
@@ -27,10 +32,10 @@ module sequencer_rules_tb;
     reg  [15:0] hold_address = 16'd0;
     reg  [31:0] hold_write_data = 32'd0;
     wire        hold_done;
-    wire [2:0]  hold_status;
+    wire [3:0]  hold_status;
     wire [31:0] hold_read_data;
     wire        held_valid, held_bank, held_slot;
-    wire [30:0] held_ping;
+    wire [23:0] held_ping;
     wire [7:0]  held_record_cells;
     reg  [1:0]  context_read_slot = 2'd0;
     reg  [2:0]  context_read_index = 3'd0;
@@ -58,7 +63,7 @@ module sequencer_rules_tb;
 
     // design outputs
     wire        pinging, pps_locked, pps_slip, fe_trigger, fe_mode;
-    wire        link_arm, link_abort, ping_start, mac_ping_start, binning_ping_start, mac_abort;
+    wire        link_arm, link_abort, ping_start, ping_take, mac_ping_start, binning_ping_start, mac_abort;
     wire        write_bank, replay_bank, solver_start;
     wire [13:0] link_record_samples;
     wire [1:0]  write_slot, partner_slot;
@@ -74,12 +79,13 @@ module sequencer_rules_tb;
 
     ping_sequencer dut (
         .core_clock(core_clock), .core_reset(core_reset),
-        .run(run), .transmit_enable(1'b1), .ping_period(PERIOD_US),
+        .run(run), .transmit_enable(1'b1), .ping_period(ping_period),
         .record_cells(record_cells), .window_start(window_start), .window_length(window_length),
-        .sound_speed(16'd24000), .mounting_angle(16'h1234),
+        .sound_speed(sound_speed), .mounting_angle(mounting_angle),
         .window_mode(window_mode), .bottom_threshold(bottom_threshold),
         .pps_period(32'd120000000), .pps_tolerance(32'd120000), .slip_clear(1'b0),
         .configuration_valid(configuration_valid),
+        .ping_register_hold(ping_register_hold), .start_count(start_count),
         .pinging(pinging), .pps_locked(pps_locked), .pps_slip(pps_slip),
         .hold_write(hold_write), .hold_read(hold_read), .hold_address(hold_address),
         .hold_write_data(hold_write_data), .hold_done(hold_done), .hold_status(hold_status),
@@ -95,7 +101,8 @@ module sequencer_rules_tb;
         .link_error_cause(link_error_cause),
         .link_sample_valid(link_sample_valid), .link_sample_element(link_sample_element),
         .link_sample_index(link_sample_index), .link_stopped(1'b0),
-        .ping_start(ping_start), .mac_ping_start(mac_ping_start), .binning_ping_start(binning_ping_start),
+        .ping_start(ping_start), .ping_take(ping_take), .mac_ping_start(mac_ping_start),
+        .binning_ping_start(binning_ping_start),
         .mac_abort(mac_abort), .write_slot(write_slot), .partner_slot(partner_slot),
         .partner_cells(partner_cells),
         .active_window_start(active_window_start), .active_window_length(active_window_length),
@@ -293,9 +300,22 @@ module sequencer_rules_tb;
     integer    ping_clean [0:PINGS-1];
     integer    ping_threshold [0:PINGS-1];
     integer    ping_front_end [0:PINGS-1];
+    integer    ping_mode [0:PINGS-1];
+    integer    ping_window_register [0:PINGS-1];
+    integer    ping_sound [0:PINGS-1];
+    integer    ping_mounting [0:PINGS-1];
+    integer    ping_period_us [0:PINGS-1];
+    integer    held_start [0:PINGS-1];        // the start keeps the settings of the start before
     integer    hold_override = -1;            // slot the start must write, set by the race checks
     integer    expect_unarmed = -1;
     integer    length_override = -1;          // length the start must use, set by the late write
+    integer    first_ping = 0;                // first ping since the last core reset
+    integer    period_checks_from = PINGS;    // starts after this one come at the period taken before
+
+    // Settings that the last start took. A core reset returns them to the
+    // registers' reset values, which a start under the ping register hold keeps.
+    integer    taken_record = 16, taken_length = 4, taken_window = 0, taken_mode = 0;
+    integer    taken_threshold = 0, taken_sound = 24000, taken_mounting = 0, taken_period = 100000;
 
     // bottom of ping k: first position of the largest energy, -1 when none
     function integer bottom_of(input integer k);
@@ -318,8 +338,8 @@ module sequencer_rules_tb;
         integer length, bottom, upper, low;
         begin
             length = ping_length[k] == 0 ? 1 : ping_length[k];
-            if (!window_mode || k == 0) begin
-                expected_window = window_start;
+            if (!ping_mode[k] || k == first_ping) begin
+                expected_window = ping_window_register[k];
             end else begin
                 bottom = bottom_of(k - 1);
                 if (!ping_clean[k - 1] || bottom < 0) begin
@@ -346,33 +366,55 @@ module sequencer_rules_tb;
             start_edge[ping] = edge_index;
             if (!ping_start || link_arm !== (ping != expect_unarmed))
                 fail("fe_trigger without ping_start, or link_arm wrong");
+            if (ping_take !== !held_start[ping])
+                fail("ping_take");
             expected_slot = hold_override >= 0 ? hold_override :
-                            {ping[0], model_held && model_held_slot == {ping[0], 1'b0}};
+                            {ping[0] ^ first_ping[0], model_held && model_held_slot == {ping[0] ^ first_ping[0], 1'b0}};
             hold_override = -1;
             if (write_slot !== expected_slot[1:0] || bank_write_base !== {expected_slot[0], 19'd0})
                 fail("write slot");
-            ping_record[ping] = record_cells;
-            ping_length[ping] = length_override >= 0 ? length_override : window_length;
+            if (!held_start[ping]) begin
+                taken_record    = record_cells;
+                taken_length    = length_override >= 0 ? length_override : window_length;
+                taken_window    = window_start;
+                taken_mode      = window_mode;
+                taken_threshold = bottom_threshold;
+                taken_sound     = sound_speed;
+                taken_mounting  = mounting_angle;
+                taken_period    = ping_period;
+            end
             length_override = -1;
+            ping_record[ping]          = taken_record;
+            ping_length[ping]          = taken_length;
+            ping_window_register[ping] = taken_window;
+            ping_mode[ping]            = taken_mode;
+            ping_threshold[ping]       = taken_threshold;
+            ping_sound[ping]           = taken_sound;
+            ping_mounting[ping]        = taken_mounting;
+            ping_period_us[ping]       = taken_period;
+            if (link_record_samples !== ping_record[ping] * 64)
+                fail("record length");
             if (active_window_length !== ping_length[ping])
                 fail("window length");
-            ping_threshold[ping] = bottom_threshold;
             ping_window[ping] = expected_window(ping);
             if (active_window_start !== ping_window[ping]) begin
                 $display("  ping %0d window %0d, expected %0d", ping, active_window_start, ping_window[ping]);
                 fail("window start");
             end
-            expected_partner = ping > 0 && ping_clean[ping - 1] &&
+            expected_partner = ping > first_ping && ping_clean[ping - 1] &&
                                ping_window[ping] + ping_length[ping] <= ping_record[ping - 1];
-            if (partner_cells !== (expected_partner ? (record_cells < ping_record[ping - 1] ?
-                                                       record_cells : ping_record[ping - 1]) : 0))
+            if (partner_cells !== (expected_partner ? (ping_record[ping] < ping_record[ping - 1] ?
+                                                       ping_record[ping] : ping_record[ping - 1]) : 0))
                 fail("partner cells");
-            if (ping > 0 && (partner_slot !== ping_slot[ping - 1] ||
+            if (ping > first_ping && (partner_slot !== ping_slot[ping - 1] ||
                              (expected_partner && bank_replay_base !== {partner_slot[0], 19'd0})))
                 fail("partner slot");
+            if (ping > period_checks_from && ping > first_ping &&
+                start_edge[ping] - start_edge[ping - 1] != ping_period_us[ping - 1] * 120)
+                fail("start not at the period that the start before took");
             ping_slot[ping] = expected_slot;
             slot_ping[expected_slot] = ping;
-            slot_cells[expected_slot] = record_cells;
+            slot_cells[expected_slot] = ping_record[ping];
         end
         trigger_before = fe_trigger;
     end
@@ -381,7 +423,7 @@ module sequencer_rules_tb;
     integer report_ping;
     always @(posedge core_clock) begin
         if (solver_start) begin
-            report_ping = context_ping_count;
+            report_ping = context_ping_count + first_ping;
             if (report_ping != reports)
                 fail("report out of order or missing");
             reports = reports + 1;
@@ -394,10 +436,13 @@ module sequencer_rules_tb;
             end
             if (context_window_start != ping_window[report_ping])
                 fail("report window start");
+            if (context_sound_speed != ping_sound[report_ping] || context_mounting != ping_mounting[report_ping])
+                fail("report sound speed or mounting");
             if (report_ping > 0 && abort_after[report_ping - 1] >= 0 &&
                 ((context_flags & 16'h0040) != 0 || context_interval != PERIOD_US * 120))
                 fail("the ping after an SRAM reset was late");
-            if (report_ping > 0 && context_interval != start_edge[report_ping] - start_edge[report_ping - 1])
+            if (report_ping > first_ping &&
+                context_interval != start_edge[report_ping] - start_edge[report_ping - 1])
                 fail("interval");
             ping_front_end[report_ping] = context_front_end_ping;
         end
@@ -437,7 +482,7 @@ module sequencer_rules_tb;
 
     task hold(input integer count, input integer status, input [63:0] at);
         begin
-            access(1, 16'h0005, count, at);
+            access(1, 16'h0005, {1'b0, start_count, count[23:0]}, at);
             if (access_status != status) begin
                 $display("  hold of ping %0d: status %0d, expected %0d", count, access_status, status);
                 fail("hold status");
@@ -446,6 +491,18 @@ module sequencer_rules_tb;
                 model_held = 1;
                 model_held_ping = count;
                 model_held_slot = ping_slot[count];
+            end
+            check_held();
+        end
+    endtask
+
+    // a hold whose start count is not the present one, status 8 and nothing held
+    task hold_other_start(input integer count, input [6:0] other, input [63:0] at);
+        begin
+            access(1, 16'h0005, {1'b1, other, count[23:0]}, at);
+            if (access_status != 8) begin
+                $display("  hold of ping %0d, start count %h: status %0d", count, other, access_status);
+                fail("hold of another start");
             end
             check_held();
         end
@@ -471,7 +528,8 @@ module sequencer_rules_tb;
                                 held_record_cells !== slot_cells[model_held_slot])))
                 fail("held outputs");
             access(0, 16'h0005, 0, edge_index);
-            if (access_status != 0 || access_data !== {model_held[0], model_held ? model_held_ping[30:0] : held_ping})
+            if (access_status != 0 ||
+                access_data !== {model_held[0], start_count, model_held ? model_held_ping[23:0] : 24'd0})
                 fail("hold register read");
         end
     endtask
@@ -500,9 +558,9 @@ module sequencer_rules_tb;
                     2: expected_word = ping_record[k];
                     3: expected_word = ping_window[k];
                     4: expected_word = ping_length[k];
-                    5: expected_word = 24000;
-                    6: expected_word = 16'h1234;
-                    default: expected_word = k == 0 ? 0 : start_edge[k] - start_edge[k - 1];
+                    5: expected_word = ping_sound[k];
+                    6: expected_word = ping_mounting[k];
+                    default: expected_word = k == first_ping ? 0 : start_edge[k] - start_edge[k - 1];
                 endcase
                 if (word !== expected_word) begin
                     $display("  slot %0d word %0d: %h, expected %h", slot, word_index, word, expected_word);
@@ -567,6 +625,7 @@ module sequencer_rules_tb;
             expect_flags[index]  = 0;
             ping_clean[index]    = 1;
             ping_front_end[index] = 0;
+            held_start[index]    = 0;
             energies(index, 2, 52'd1 << 40);
         end
         for (index = 0; index < 4; index = index + 1) begin
@@ -736,8 +795,90 @@ module sequencer_rules_tb;
         wait_reports(42);
         release_held(0, edge_index);
 
+        // A hold whose start count is not the present one gets status 8 and
+        // holds nothing. In the cycle of a start it must not move the start
+        // off slot 0 of its bank, where ping 41 lies.
+        hold_other_start(40, start_count ^ 7'h01, edge_index);
+        hold_other_start(40, start_count ^ 7'h40, edge_index);
+        wait_started(43);
+        if (ping_slot[41] != 2)
+            fail("ping 41 is not in B0");
+        next_start = start_edge[42] + PERIOD_US * 120;
+        hold_other_start(41, start_count + 7'h01, next_start - 4);
+
+        // Ping register hold. Ping 44 takes the settings, 45 keeps them, and
+        // so does 46, because the hold is cleared in the cycle of its start.
+        // Ping 47 then takes every value written under the hold.
+        period_checks_from = 43;
+        wait_started(45);
+        #1 ping_register_hold = 1'b1;
+        held_start[45] = 1;
+        record_cells     = 8'd5;
+        window_length    = 5'd2;
+        window_start     = 7'd3;
+        window_mode      = 1'b1;
+        bottom_threshold = 32'd3000;
+        sound_speed      = 16'd25000;
+        mounting_angle   = 16'h4321;
+        ping_period      = 350;
+        wait_started(46);
+        held_start[46] = 1;
+        next_start = start_edge[45] + ping_period_us[45] * 120;
+        while (edge_index < next_start - 1)
+            @(posedge core_clock);
+        #1 ping_register_hold = 1'b0;
+
+        // The hold counts for a start when the design samples it eight edges
+        // before the start's edge or earlier: set just after edge 8 before
+        // ping 48 it is too late for 48, and cleared just after edge 8 before
+        // ping 50 it still holds 50. Set and cleared an edge earlier, it holds
+        // ping 52 and releases ping 53. Record, mode and sound speed change
+        // before each of these starts, so that a start mixing held and new
+        // values shows.
+        wait_started(48);
+        record_cells = 8'd6;
+        window_mode  = 1'b0;
+        window_start = 7'd3;
+        sound_speed  = 16'd26000;
+        next_start = start_edge[47] + ping_period_us[47] * 120;
+        while (edge_index < next_start - 8)
+            @(posedge core_clock);
+        #1 ping_register_hold = 1'b1;
+        held_start[49] = 1;
+        held_start[50] = 1;
+        wait_started(49);
+        record_cells = 8'd5;
+        window_mode  = 1'b1;
+        sound_speed  = 16'd27000;
+        wait_started(50);
+        next_start = start_edge[49] + ping_period_us[49] * 120;
+        while (edge_index < next_start - 8)
+            @(posedge core_clock);
+        #1 ping_register_hold = 1'b0;
+        wait_started(52);
+        record_cells = 8'd6;
+        window_mode  = 1'b0;
+        sound_speed  = 16'd28000;
+        next_start = start_edge[51] + ping_period_us[51] * 120;
+        while (edge_index < next_start - 9)
+            @(posedge core_clock);
+        #1 ping_register_hold = 1'b1;
+        held_start[52] = 1;
+        wait_started(53);
+        next_start = start_edge[52] + ping_period_us[52] * 120;
+        while (edge_index < next_start - 9)
+            @(posedge core_clock);
+        #1 ping_register_hold = 1'b0;
+
+        // a ping started under the hold keeps its own settings in its context
+        wait_reports(53);
+        hold(52, 0, edge_index);
+        check_context(ping_slot[52]);
+        release_held(0, edge_index);
+
         // a core reset releases the hold
-        hold(41, 0, edge_index);
+        wait_reports(55);
+        hold(54, 0, edge_index);
         run = 1'b0;
         @(posedge core_clock) #1 core_reset = 1'b1;
         repeat (5) @(posedge core_clock);
@@ -747,14 +888,37 @@ module sequencer_rules_tb;
         model_held = 0;
         check_held();
 
+        // After a core reset the settings of the last start are the
+        // registers' reset values, which a first start under the ping
+        // register hold keeps.
+        repeat (100) @(posedge core_clock);
+        first_ping = started;
+        taken_record    = 16;
+        taken_length    = 4;
+        taken_window    = 0;
+        taken_mode      = 0;
+        taken_threshold = 0;
+        taken_sound     = 24000;
+        taken_mounting  = 0;
+        taken_period    = 100000;
+        held_start[first_ping] = 1;
+        expect_ping(first_ping, 16'h0002, 1);
+        #1 ping_register_hold = 1'b1;
+        repeat (20) @(posedge core_clock);
+        #1 run = 1'b1;
+        wait_started(first_ping + 1);
+        run = 1'b0;
+        wait_reports(first_ping + 1);
+
         repeat (100000) @(posedge core_clock);
-        if (reports != 42 || started != 42)
+        if (reports != started || started != first_ping + 1 || first_ping < 55)
             fail("not one report per started ping");
         if (aborts_seen != 2)
             fail("not one MAC abort for each SRAM reset");
         $display("%0d MAC aborts", aborts_seen);
-        for (index = 0; index < 42; index = index + 1)
-            $display("ping %0d: slot %0d window %0d", index, ping_slot[index], ping_window[index]);
+        for (index = 0; index < started; index = index + 1)
+            $display("ping %0d: slot %0d window %0d%0s", index, ping_slot[index], ping_window[index],
+                     held_start[index] ? ", settings held" : "");
         $display("%0d pings started, %0d reports", started, reports);
         if (errors == 0)
             $display("PASS");

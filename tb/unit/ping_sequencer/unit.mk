@@ -57,3 +57,40 @@ SEQUENCER_DEPTH_LIMIT ?= 6
 unit-ping-sequencer-depth:
 	$(MAKE) --no-print-directory synth
 	python3 tb/unit/ping_sequencer/logic_depth.py build/synth/cvl_top.json cvl_top $(SEQUENCER_DEPTH_LIMIT)
+
+# Each fault must make the rules test fail: a hold of another start taken, the
+# start's slot worked out ahead for such a hold, status 4 in place of 8, bit 6
+# of the start count ignored, hold read data keeping a released ping, record
+# and window inputs blind to the ping register hold, the mode's hold tap a
+# cycle late, the start's take a cycle early, the period loaded under the hold,
+# and the taken record and the sound speed not at their reset values after a
+# core reset.
+SEQUENCER_MUTANTS := \
+    "s/hold_evaluate_operation == HOLD_HOLD \&\& hold_evaluate_start \&\&/hold_evaluate_operation == HOLD_HOLD \&\&/" \
+    "s/HOLD_HOLD \&\& hold_same_start \&\& !held_valid/HOLD_HOLD \&\& !held_valid/" \
+    "s/!hold_evaluate_start ? STATUS_OTHER_START :/!hold_evaluate_start ? STATUS_NOT_AVAILABLE :/" \
+    "s/hold_write_data\[30:24\] == start_count/hold_write_data[29:24] == start_count[5:0]/" \
+    "s/{held_valid, start_count, held_valid ? held_ping : 24'd0}/{held_valid, start_count, held_ping}/" \
+    "s/next_record       <= hold_line\[0\] ? taken_record : record_clamped;/next_record       <= record_clamped;/" \
+    "s/next_mode         <= hold_line\[4\] ? taken_mode : window_mode;/next_mode         <= hold_line[3] ? taken_mode : window_mode;/" \
+    "s/wire       start_takes = !hold_line\[6\];/wire       start_takes = !hold_line[5];/" \
+    "s/period_left      <= start_takes ? period_load : taken_period;/period_left      <= period_load;/" \
+    "s/taken_record         <= 8'd16;/taken_record         <= 8'd1;/" \
+    "s/active_sound         <= 16'd24000;/active_sound         <= 16'd0;/"
+
+.PHONY: unit-ping-sequencer-mutants
+
+unit-ping-sequencer-mutants:
+	@set -e; index=0; \
+	for edit in $(SEQUENCER_MUTANTS); do \
+	    index=$$((index + 1)); dir=$(SEQUENCER_BUILD)/mutant_$$index; mkdir -p $$dir; \
+	    sed "$$edit" rtl/seq/ping_sequencer.v > $$dir/ping_sequencer.v; \
+	    if cmp -s rtl/seq/ping_sequencer.v $$dir/ping_sequencer.v; then echo "mutant $$index: edit did not apply"; exit 1; fi; \
+	    verilator $(SEQUENCER_VFLAGS) --top-module sequencer_rules_tb -Mdir $$dir/obj $(SEQUENCER_RULES) \
+	        $$dir/ping_sequencer.v rtl/seq/pps_stamper.v rtl/common/synchronizer.v > $$dir/build.log 2>&1 \
+	        || { echo "mutant $$index: build failed"; exit 1; }; \
+	    timeout $(SEQUENCER_TIMEOUT) $$dir/obj/Vsequencer_rules_tb > $$dir/run.log 2>&1 || true; \
+	    if grep -qx PASS $$dir/run.log; then echo "mutant $$index ($$edit) was not caught"; exit 1; fi; \
+	    echo "mutant $$index caught: $$(grep -m1 FAIL $$dir/run.log)"; \
+	    rm -rf $$dir/obj; \
+	done
