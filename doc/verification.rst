@@ -128,7 +128,10 @@ without pings only runs its actions.
 An action is anchored to a trigger of its phase (``"at": {"trigger": k,
 "offset_us": t}``), to a boot or a readback start in a phase without pings,
 or follows the action before it. Actions marked ``before_setup`` run at the
-beginning of their phase.
+beginning of their phase. A register action can come from the second host
+(``"host": "other"``, 192.168.1.21, port 40001, with its own session), and
+with ``"reply": "lost"`` the PHY model drops its reply and the script goes on
+without it.
 
 .. list-table:: Actions
    :header-rows: 1
@@ -138,10 +141,19 @@ beginning of their phase.
    * - ``write``, ``read``
      - register write or read, with the reply that the model's registers give
    * - ``hold``, ``release``, ``hold_read``
-     - writes of 0x0005 and 0x0006, a read of 0x0005
+     - writes of 0x0005 and 0x0006, a read of 0x0005. A hold names its ping
+       by ``ping`` and ``start_count``, the present start count unless given
    * - ``readback``, ``readback_all``
-     - one readback command, or a whole region in replies of 256 words. A
-       readback marked ``sram_reset`` must answer status 4
+     - one readback command, or a whole region in replies of 256 words, with
+       the ping named as for a hold. A readback marked ``sram_reset`` must
+       answer status 4
+   * - ``retry``
+     - the frame of the last command whose reply was lost, sent again. It
+       draws the stored reply, or runs again after a boot or core reset
+   * - ``trims``
+     - a write of the trims of ``count`` elements from ``first``, each the
+       case's own trim times ``gain`` and turned by ``turn_deg`` times its
+       element number
    * - ``hold_at_start``
      - a hold forced onto the hold sub-bus a number of cycles after a ping start
    * - ``flash``, ``page_write``, ``page_read``, ``flash_wait``, ``flash_dump``
@@ -300,7 +312,9 @@ PPS stamper start again in every run, and flag 14 comes from the load at its
 beginning. Replies must come in the order of the commands. A reply may repeat
 when the host retried, a command marked as sent into a domain reset may lose
 its reply, and a delayed copy or an ICMP message that must not be answered
-draws none. The checker also compares the ICMP replies, the boots against the
+draws none. A reply that the PHY model dropped must be the reply of a
+command, and a command sent with its reply lost must have drawn the
+reply that the model gives, in a ``dropped`` line. The checker also compares the ICMP replies, the boots against the
 boot rule, the flash dumps (apart from a range that a power cut left
 undefined), the forced holds and register reads, and the start of a ping that
 must come exactly at its period or after it. Every line must parse, and a
@@ -350,8 +364,18 @@ takes these.
        meets the start in its cycle and one forced two cycles before comes
        after it
    * - readback status
-     - 2 for a bad region or count, then 4 when the named ping is not held,
-       then 2 for words past the region
+     - 2 for a bad region or count, then 8 for another start count, then 4
+       when the named ping is not held, then 2 for words past the region
+   * - hold status
+     - 8 for another start count comes before 4. Bit 31 of the written word
+       is ignored
+   * - ping register hold
+     - a start takes the values of the start before it in the same run. The
+       model refuses a case that sets the hold over the first start of a
+       run, where there is no start before
+   * - retry after a reset
+     - a retried hold or release runs again, since the entries are empty,
+       and the model refuses a retry of any other command across a reset
    * - stale sample 0
      - the receiver compares with the number of the last ping it started
        in the same run
@@ -590,7 +614,13 @@ Cases
      - hold status 0 and the ping intact, then status 4
    * - ``hold_across_core_reset``
      - ping 1 held, then a core reset in ping 2
-     - hold released, status 4, the new run's hold
+     - hold released and start count 1, status 4 for the new start count and
+       8 for the old one, the new run's hold
+   * - ``hold_retry_after_core_reset``
+     - a hold from a second host whose reply is lost, a core reset, and the
+       retry once the new run's ping of that count is complete
+     - status 8 and nothing held, then the hold with start count 1, status 8
+       for a readback naming start count 0
    * - ``core_reset_mid_traffic``
      - a core reset 300 µs into ping 3 behind a trim read
      - lost report, reset registers, new run from ping count 0, PPS locked again
@@ -624,6 +654,18 @@ Cases
    * - ``bottom_tracking_no_return``
      - tracking from ping 2, a weak echo, a dropped ping and a longer window
      - clamps at both ends, kept windows
+   * - ``trim_update_hold``
+     - the ping register hold set, trims 0 to 63 and 64 to 127 written in two
+       commands with a ping start after each, the hold cleared
+     - old trims in full for the pings in between and new ones in full after
+       the clear, in the reports and in the samples and exponents read back
+   * - ``trim_update_without_hold``
+     - the same two trim commands without the hold
+     - the ping in between takes the first command's trims and the old rest
+   * - ``ping_registers_hold``
+     - record length and window start changed in two commands under the hold
+     - the pings in between keep the old record and window, as their
+       contexts show, and the next takes both
    * - ``icmp_echo``
      - echo requests of several sizes and requests that must draw nothing
      - echo replies byte for byte
@@ -634,7 +676,8 @@ Cases
      - program and erase on every protected region, bad values, a busy agent
      - statuses 2, 4, 5 and 6, the flash unchanged
    * - ``flash_update_trial``
-     - arm, reboot into the trial, confirm, power cycle, reboot
+     - arm, reboot into the trial, confirm, power cycle, a reboot into the
+       golden image with the record confirmed
      - boot sequence, boot record copies, status 5 in the update region while
        the record is armed or tried, status 6 rules
    * - ``flash_update_replace``
@@ -644,8 +687,15 @@ Cases
      - the golden image stays and answers after the loss, status 5 in the
        update region unless the record is empty, the new update's trial
    * - ``flash_reboot_retry``
-     - a reboot whose reply is lost and whose retry runs in the update
-     - one trial only, also after a power cycle
+     - a reboot into the update image whose reply is lost and whose retry
+       reaches the update
+     - status 8 for the retry, one trial only, also after a power cycle
+   * - ``reboot_retry_reaches_update``
+     - lost replies of a reboot into the update image and of one back into
+       the golden image, then a confirmed update
+     - status 8 for both retries, status 6 for a reboot into the golden image
+       with the record confirmed, status 2 for command 10, start counts 0
+       and 64
    * - ``flash_interrupted_config``
      - a copy of 160 values and a cut copy, saves cut in the first page and
        after the last page, a save and a core reset
@@ -680,9 +730,11 @@ Each new rule of the checker was seen to fail on a bad observation
 before the banks are ready, a missing boot line, a missing reboot, one changed
 byte of a flash dump, a ping count that does not restart after a core reset, a
 wrong hold status, a register read that did not wait for the load, one changed
-readback word, one changed ICMP byte, a poll that ends busy and an unparsed
-line. A flash dump that differs only inside the sector that a power loss cut
-passes.
+readback word, one changed ICMP byte, a poll that ends busy, an unparsed
+line, a retried hold that takes the new run's ping, a lost reply that never
+arrived, a retried reboot that runs again and a readback of an earlier start
+that answers status 4. A flash dump that differs only inside the sector that a
+power loss cut passes.
 
 Full-length run
 ---------------

@@ -70,7 +70,7 @@ ACTION_KINDS = {
     "core_reset", "domain_reset", "force_reset", "hold_reset", "send_at_reset_end",
     "first_link_frame", "first_access_sram", "hold_at_start", "icmp", "mdio",
     "phy_interrupt", "wait_us", "drop_replies", "reply_timeout_us", "pps_stop", "pps_start",
-    "phy_allow_cut", "register_at_reset_end",
+    "phy_allow_cut", "register_at_reset_end", "retry", "trims",
 }
 ANCHORS = ("trigger", "boot", "readback")
 
@@ -91,9 +91,10 @@ class Command:
     purpose: str
     clears_slip: bool = False
     optional: bool = False      # its reply may be lost in a reset
-    kind: str = "reply"         # reply, poll or icmp: the observation line it draws
+    kind: str = "reply"         # reply, poll, icmp or dropped: the observation line it draws
     poll: tuple = None          # (mask, value) of a poll
     time_us: float = 0          # nominal time it is sent
+    dropped: bytes = None       # reply to the first attempt, which the PHY model drops
 
 
 @dataclass
@@ -445,6 +446,12 @@ class Planner:
         rng = np.random.default_rng(case.seed + 1)
         self.session = int(rng.integers(1, 1 << 32))
         self.sequence = int(rng.integers(1, 1 << 16))
+        other = np.random.default_rng(case.seed + 4)
+        self.sessions = {"main": self.session, "other": int(other.integers(1, 1 << 32))}
+        self.sequences = {"other": int(other.integers(1, 1 << 16))}
+        if self.sessions["other"] == self.session:
+            raise ValueError(f"{case.name}: sessions collide, choose another seed")
+        self.lost = None           # (command number, runs at the time) of the last lost reply
         self.commands, self.lines = [], []
         self.flash = initial_flash(case, trims)
         self.device = Device(self.flash.copy(), trims_of_words)
@@ -467,36 +474,49 @@ class Planner:
     # commands
 
     def send(self, payload, reply, purpose, other_host=False, clears_slip=False, step="send",
-             optional=False, frame=None, kind="reply", poll=None, host_name=None):
+             optional=False, frame=None, kind="reply", poll=None, host_name=None, lost=False):
+        """A command frame. With `lost` the PHY model drops its reply, and the
+        host goes on without it until a retry action sends the frame again."""
         number = len(self.commands)
         if frame is None:
             frame = host.udp_frame(payload, 0x100 + number, other_host, host_name)
+        if lost:
+            kind, step = "dropped", "send_nowait"
+            self.lines.append("drop_replies 1")
+            self.lost = (number, len(self.device.runs))
         self.commands.append(Command(payload, frame, reply, purpose, clears_slip, optional,
                                      kind, poll, self.time))
         self.time += COMMAND_US
         self.lines.append(f"{step} {number}")
         return number
 
-    def next_sequence(self):
+    def next_sequence(self, host_name="main"):
+        if host_name != "main":
+            sequence = self.sequences[host_name]
+            self.sequences[host_name] = (sequence + 1) & 0xFFFFFFFF
+            return sequence
         sequence = self.sequence
         self.sequence = (self.sequence + 1) & 0xFFFFFFFF
         return sequence
 
-    def write(self, address, words, purpose, **options):
-        payload = host.command(host.OPCODE_WRITE, self.session, self.next_sequence(), address, words)
+    def write(self, address, words, purpose, host_name="main", **options):
+        payload = host.command(host.OPCODE_WRITE, self.sessions[host_name],
+                               self.next_sequence(host_name), address, words)
         status, action = self.device.write(address, list(words))
-        self.send(payload, host.write_reply(payload, status), purpose, **options)
+        self.send(payload, host.write_reply(payload, status), purpose, host_name=host_name,
+                  **options)
         return status, action
 
-    def read(self, address, count_or_words, purpose, **options):
+    def read(self, address, count_or_words, purpose, host_name="main", **options):
         count = count_or_words if isinstance(count_or_words, int) else len(count_or_words)
-        payload = host.command(host.OPCODE_READ, self.session, self.next_sequence(), address,
-                               count=count)
+        payload = host.command(host.OPCODE_READ, self.sessions[host_name],
+                               self.next_sequence(host_name), address, count=count)
         status, words = self.device.read(address, count)
         if not isinstance(count_or_words, int) and list(count_or_words) != words:
             raise ValueError(f"{self.case.name}: {purpose} reads {words}, "
                              f"the case expects {list(count_or_words)}")
-        self.send(payload, host.read_reply(payload, words, status), purpose, **options)
+        self.send(payload, host.read_reply(payload, words, status), purpose, host_name=host_name,
+                  **options)
         return words
 
     # pings
@@ -509,13 +529,20 @@ class Planner:
                 entry = self.device.start_ping(self.triggers_us[index], self.ping_complete(index))
                 if entry.index != index:
                     raise AssertionError("ping order")
+                # A record length written by an action, or kept by the ping
+                # register hold, moves the end of the ping.
+                end = entry.start_us + minimum_period_us(entry.settings.record_cells)
+                self.pending = sorted(
+                    [(end if (what, number) == ("end", index) else at, what, number)
+                     for at, what, number in self.pending],
+                    key=lambda item: (item[0], item[1] == "start"))
             elif kind == "end":
                 self.device.end_ping(index)
 
     def ping_complete(self, index):
         """A ping completes unless a link fault, a link stop or a link or SRAM
         reset cuts it (a fault after the record is ignored)."""
-        settings = self.device.ping_settings()
+        settings = self.device.next_settings()
         if any(sample < settings.record_samples for _, sample in self.case.faults.get(index, ())):
             return False
         if index in self.case.link_stops:
@@ -870,20 +897,30 @@ class Planner:
         purpose = action.get("purpose", kind.replace("_", " "))
         step = "send_nowait" if action.get("nowait") else "send"
         device = self.device
+        sender = {"host_name": action.get("host", "main"), "lost": action.get("reply") == "lost"}
+        if sender["host_name"] not in self.sessions or action.get("reply", "kept") not in ("kept", "lost"):
+            raise ValueError(f"{self.case.name}: an action's host is main or other, "
+                             f"and its reply kept or lost")
         if kind == "write":
-            self.write(int(action["address"]), [int(w) for w in action["words"]], purpose, step=step)
+            self.write(int(action["address"]), [int(w) for w in action["words"]], purpose, step=step,
+                       **sender)
         elif kind == "read":
-            self.read(int(action["address"]), int(action.get("count", 1)), purpose, step=step)
+            self.read(int(action["address"]), int(action.get("count", 1)), purpose, step=step,
+                      **sender)
         elif kind == "hold":
-            self.write(host.HOLD, [int(action["ping"])], purpose, step=step)
+            self.write(host.HOLD, [self.ping_name(action)], purpose, step=step, **sender)
         elif kind == "release":
-            self.write(host.RELEASE, [0], purpose, step=step)
+            self.write(host.RELEASE, [0], purpose, step=step, **sender)
         elif kind == "hold_read":
-            self.read(host.HOLD, 1, purpose, step=step)
+            self.read(host.HOLD, 1, purpose, step=step, **sender)
         elif kind == "readback":
-            self.readback(int(action["ping"]), int(action["region"]), int(action.get("offset", 0)),
+            self.readback(self.ping_name(action), int(action["region"]), int(action.get("offset", 0)),
                           int(action.get("count", 256)), purpose, step,
                           bool(action.get("sram_reset")))
+        elif kind == "retry":
+            self.retry(purpose)
+        elif kind == "trims":
+            self.write_trims(action, purpose)
         elif kind == "readback_all":
             entry = device.held
             if entry is None:
@@ -894,7 +931,7 @@ class Planner:
             words = min(words, int(action.get("words", words)))
             chunk = int(action.get("count", 256))
             for offset in range(0, words, chunk):
-                self.readback(int(action["ping"]), region, offset, min(chunk, words - offset),
+                self.readback(self.ping_name(action), region, offset, min(chunk, words - offset),
                               f"{purpose}, word {offset}", "send")
         elif kind == "flash":
             if "address" in action:
@@ -903,15 +940,19 @@ class Planner:
             payload = host.command(host.OPCODE_WRITE, self.session, self.next_sequence(),
                                    host.FLASH_COMMAND, [value])
             status, result = device.write(host.FLASH_COMMAND, [value])
+            dropped = None
             if result is not None and result[0] == "reboot":
                 device.reboot(self.time)
                 if action.get("retried"):
-                    # The reply was lost, and the host's retry runs the
-                    # command again in the image that came up.
+                    # The reply was lost, and the host's retry arrives in the
+                    # image that came up, whose retry entries are empty, so
+                    # the command runs there again.
+                    dropped = host.write_reply(payload, status)
                     status, result = device.write(host.FLASH_COMMAND, [value])
                     if result is not None and result[0] == "reboot":
                         device.reboot(self.time + BOOT_TO_HOST_US)
             self.send(payload, host.write_reply(payload, status), purpose, step=step)
+            self.commands[-1].dropped = dropped
         elif kind == "page_write":
             words = action.get("words")
             if words is None:
@@ -1046,6 +1087,47 @@ class Planner:
         self.lines += ["pps_stop", f"power_cycle {off}"]
         self.stop_pps(time)
         device.power_up(time + off)
+
+    def ping_name(self, action):
+        """Hold register word of an action's ping: its start count, the
+        present one unless the action gives another, and its ping count."""
+        start = int(action.get("start_count", self.device.start_count))
+        return host.ping_name(start, int(action["ping"]))
+
+    def retry(self, purpose):
+        """The frame of the last command whose reply was lost, sent again. It
+        draws the stored reply unless a boot or core reset has cleared the
+        retry entries since, and then it runs again."""
+        if self.lost is None:
+            raise ValueError(f"{self.case.name}: a retry needs a command whose reply was lost")
+        number, runs = self.lost
+        original = self.commands[number]
+        reply = original.reply
+        if len(self.device.runs) != runs:
+            address = int.from_bytes(original.payload[12:14], "big")
+            if original.payload[3] != host.OPCODE_WRITE or address not in (host.HOLD, host.RELEASE):
+                raise ValueError(f"{self.case.name}: a retry after a reset is modelled for a "
+                                 f"hold or a release")
+            words = [int.from_bytes(original.payload[16:20], "big")]
+            reply = host.write_reply(original.payload, self.device.write(address, words)[0])
+        self.lost = None
+        self.send(original.payload, reply, purpose, frame=original.frame)
+
+    def write_trims(self, action, purpose):
+        """Trims of `count` elements from `first`, each the case's own trim
+        times `gain` and turned by `turn_deg` times its element number."""
+        first, count = int(action["first"]), int(action.get("count", 64))
+        gain, turn = float(action.get("gain", 1.0)), np.radians(float(action.get("turn_deg", 0)))
+        if not (0 <= first and 1 <= count <= 64 and first + count <= ar.ELEMENTS):
+            raise ValueError(f"{self.case.name}: trims of elements 0 to 127, at most 64 a command")
+        words = []
+        for e in range(first, first + count):
+            value = complex(*self.trims[e]) * gain * np.exp(1j * turn * e)
+            parts = [int(np.round(part)) for part in (value.real, value.imag)]
+            if any(not -32768 <= part <= 32767 for part in parts):
+                raise ValueError(f"{self.case.name}: trim of element {e} out of 16 bits")
+            words.append(((parts[0] & 0xFFFF) << 16) | (parts[1] & 0xFFFF))
+        self.write(host.TRIM + first, words, purpose)
 
     def readback(self, ping, region, offset, count, purpose, step, sram_reset=False):
         """A readback command. One that an SRAM reset meets answers status 4."""

@@ -211,10 +211,17 @@ def run(folder):
         out.append(f"reply {number} ({commands[number].purpose}): FAIL missing")
         failed += 1
 
-    # Replies that the PHY model dropped on purpose are a command's reply
+    # Replies that the PHY model dropped on purpose are a command's reply, and
+    # a command sent with its reply lost must have drawn its own
     answers = {bytes(r) for r in expected.values() if r is not None}
+    answers |= {c.dropped for c in commands if c.dropped is not None}
+    lost = [c for c in commands if c.kind == "dropped"]
+    answers |= {c.reply for c in lost}
     for reply in observed.dropped:
         result(reply in answers, f"dropped reply {reply[:16].hex()}")
+    for command in lost:
+        result(command.reply in observed.dropped,
+               f"lost reply ({command.purpose}) {command.reply[:20].hex()}")
 
     # Polls: the final reply of each poll command
     polls = [c for c in commands if c.kind == "poll"]

@@ -103,6 +103,8 @@ class Device:
         self.erases = 0
         self.unknown_ranges = []            # flash ranges a power cut left undefined
         self.running = False
+        self.core_resets = 0                # since the image was configured, modulo 64
+        self.active = None                  # settings the last start of the run took
 
     # boots and resets
 
@@ -113,6 +115,7 @@ class Device:
         self.phy_registers = dict(PHY_RESET_REGISTERS)
         self.phy_interrupt = False
         self.flash_busy = False
+        self.core_resets = 0
         self._core_reset(time_us, "boot")
         if image == 0 and self.agent.cold_start_reboots():
             self.power_up(time_us + LOAD_US + 100 + RECONFIGURATION_US, 1, 1)
@@ -123,6 +126,7 @@ class Device:
         self.power_up(time_us + 20 + RECONFIGURATION_US, image, 1)
 
     def core_reset(self, time_us):
+        self.core_resets = (self.core_resets + 1) % 64
         self._core_reset(time_us, "core_reset")
 
     def _core_reset(self, time_us, cause):
@@ -135,6 +139,7 @@ class Device:
         self.slots = {}
         self.held = None
         self.running = False
+        self.active = None
         self.runs.append(Run(time_us, self.agent.configuration_loaded, self.boots[-1].image,
                              cause=cause))
 
@@ -146,6 +151,11 @@ class Device:
     def run(self):
         return self.runs[-1]
 
+    @property
+    def start_count(self):
+        """Bit 6 the update image, bits 5:0 the core resets since configuration."""
+        return (self.image << 6) | self.core_resets
+
     # pings
 
     def ping_settings(self):
@@ -156,13 +166,28 @@ class Device:
             mounting=r[0x0015] & 0xFFFF, window_mode=r[0x0018], bottom_threshold=r[0x0019],
             trims=self.trims_of_words([r[host.TRIM + e] for e in range(128)]))
 
+    def next_settings(self):
+        """Settings that a start takes now: the registers, or those of the
+        ping before while the ping register hold is set."""
+        if not self.registers[host.PING_REGISTER_HOLD] & 1:
+            return self.ping_settings()
+        if self.active is None:
+            # no start since the core reset: the ping before has the reset values
+            registers, self.registers = self.registers, dict(host.RESET_VALUES)
+            try:
+                return self.ping_settings()
+            finally:
+                self.registers = registers
+        return self.active
+
     def start_ping(self, time_us, complete):
         run = self.run
         count = len(run.pings)
         bank = count & 1
         slot = 1 if self.held is not None and (self.held.bank, self.held.slot) == (bank, 0) else 0
+        self.active = self.next_settings()
         entry = PingEntry(len(self.pings), len(self.runs) - 1, count, bank, slot,
-                          self.ping_settings(), time_us, complete=complete)
+                          self.active, time_us, complete=complete)
         self.pings.append(entry)
         run.pings.append(entry.index)
         self.slots[(bank, slot)] = entry.index
@@ -189,16 +214,19 @@ class Device:
                 and self.slots.get((entry.bank, entry.slot)) == entry.index)
 
     def find(self, count):
-        """Ping of the present run with this ping count, or None."""
-        for index in self.run.pings:
-            if self.pings[index].count == count:
+        """Ping of the present run whose ping count has these low 24 bits, or None."""
+        for index in reversed(self.run.pings):
+            if self.pings[index].count & host.PING_COUNT_MASK == count & host.PING_COUNT_MASK:
                 return self.pings[index]
         return None
 
     # hold and readback
 
-    def hold(self, count):
-        entry = self.find(count)
+    def hold(self, word):
+        """A write of the hold register: start count in bits 30:24, ping count in 23:0."""
+        if (word >> host.START_COUNT_SHIFT) & 0x7F != self.start_count:
+            return host.STATUS_EARLIER_START
+        entry = self.find(word)
         if self.held is not None or entry is None or not self.slot_complete(entry):
             return host.STATUS_NOT_AVAILABLE
         self.held = entry
@@ -212,16 +240,19 @@ class Device:
 
     def hold_word(self):
         if self.held is None:
-            return 0
-        return (1 << 31) | (self.held.count & 0x7FFFFFFF)
+            return host.ping_name(self.start_count, 0)
+        return (1 << 31) | host.ping_name(self.start_count, self.held.count)
 
-    def readback(self, region, count, ping_count, offset):
-        """(status, entry) of a readback command. Status 2 for a bad region or
-        count comes first, then 4 when the ping is not held, then 2 for a
+    def readback(self, region, count, ping, offset):
+        """(status, entry) of a readback command naming `ping` as the hold
+        register does. Status 8 for another start count comes first, then 2
+        for a bad region or count, 4 when the ping is not held, and 2 for a
         range outside the region."""
+        if (ping >> host.START_COUNT_SHIFT) & 0x7F != self.start_count:
+            return host.STATUS_EARLIER_START, None
         if region not in (0, 1, 2) or not 1 <= count <= 256:
             return host.STATUS_COUNT, None
-        if self.held is None or self.held.count != ping_count:
+        if self.held is None or (self.held.count ^ ping) & host.PING_COUNT_MASK:
             return host.STATUS_NOT_AVAILABLE, None
         cells = self.held.settings.record_cells
         words = {0: cells * 4096, 1: cells * 32, 2: 8}[region]
@@ -241,7 +272,7 @@ class Device:
         if any(a in host.ACTION_REGISTERS for a in addresses) and len(words) != 1:
             return host.STATUS_COUNT, None
         if address == host.HOLD:
-            return self.hold(words[0] & 0x7FFFFFFF), None
+            return self.hold(words[0]), None
         if address == host.RELEASE:
             return self.release(), None
         if address == host.PHY_MANAGEMENT:
@@ -255,6 +286,8 @@ class Device:
                 action = ("domain_reset", value)
             elif a == host.FLAG_CLEAR:
                 action = ("flag_clear", value)
+            elif a == host.PING_REGISTER_HOLD:
+                self.registers[a] = value & 1
             else:
                 self.registers[a] = value & 0xFFFFFFFF
                 if a == host.CONTROL:

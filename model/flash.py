@@ -26,13 +26,15 @@ SAVED_REGISTERS = (list(range(0x0010, 0x001A)) + list(range(0x0020, 0x0028))
 MAXIMUM_VALUES = 16380          # a copy fills at most its sector
 
 # flash commands
-READ_PAGE, PROGRAM_PAGE, ERASE_SECTOR, SAVE, ARM, EMPTY_RECORD, CONFIRM, REBOOT = range(1, 9)
+(READ_PAGE, PROGRAM_PAGE, ERASE_SECTOR, SAVE, ARM, EMPTY_RECORD, CONFIRM, REBOOT_UPDATE,
+ REBOOT_GOLDEN) = range(1, 10)
 
 STATUS_OK = 0
 STATUS_RANGE = 2
 STATUS_BUSY = 4
 STATUS_PROTECTED = 5
 STATUS_NOT_HERE = 6
+STATUS_EARLIER_START = 8
 
 
 def words_bytes(words):
@@ -284,12 +286,22 @@ class Agent:
                 return STATUS_NOT_HERE, None
             self.write_boot_record(CONFIRMED)
             return STATUS_OK, None
-        if value == REBOOT:
+        # Each reboot names its target, so a retry that reaches the image
+        # that came up is refused and never reboots twice.
+        if value == REBOOT_UPDATE:
             state = self.boot_state
-            if not self.update_image and state in (EMPTY, TRIED):
+            if self.update_image:
+                return STATUS_EARLIER_START, None
+            if state in (EMPTY, TRIED):
                 return STATUS_NOT_HERE, None
-            if not self.update_image and state == ARMED:
+            if state == ARMED:
                 self.write_boot_record(TRIED)
+            return STATUS_OK, "reboot"
+        if value == REBOOT_GOLDEN:
+            if not self.update_image:
+                return STATUS_EARLIER_START, None
+            if self.boot_state in (ARMED, CONFIRMED):
+                return STATUS_NOT_HERE, None
             return STATUS_OK, "reboot"
         return STATUS_RANGE, None
 

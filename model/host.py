@@ -34,6 +34,7 @@ DOMAIN_RESET = 0x0003
 FLAG_CLEAR = 0x0004
 HOLD = 0x0005
 RELEASE = 0x0006
+PING_REGISTER_HOLD = 0x0007
 PING_PERIOD = 0x0010
 RECORD_LENGTH = 0x0011
 WINDOW_START = 0x0012
@@ -55,7 +56,7 @@ TRIM = 0x0100
 PAGE_BUFFER = 0x0400
 
 RESET_VALUES = {
-    IDENTITY: 0x43564C31, CONTROL: 0, HOLD: 0,
+    IDENTITY: 0x43564C31, CONTROL: 0, HOLD: 0, PING_REGISTER_HOLD: 0,
     PING_PERIOD: 100000, RECORD_LENGTH: 16, WINDOW_START: 0, WINDOW_LENGTH: 4,
     SOUND_SPEED: 24000, MOUNTING: 0, PPS_PERIOD: 120000000, PPS_TOLERANCE: 120000,
     WINDOW_MODE: 0, BOTTOM_THRESHOLD: 0,
@@ -77,6 +78,15 @@ DOMAIN_BITS = {"link": 0, "sram": 1, "transmit": 2, "receive": 3, "core": 4}
 REGION_SAMPLES, REGION_EXPONENTS, REGION_CONTEXT = 0, 1, 2
 STATUS_OK, STATUS_ADDRESS, STATUS_COUNT = 0, 1, 2
 STATUS_NOT_AVAILABLE, STATUS_PROTECTED, STATUS_NOT_HERE, STATUS_PARITY = 4, 5, 6, 7
+STATUS_EARLIER_START = 8
+
+# hold register and readback: start count in bits 30:24, ping count in 23:0
+START_COUNT_SHIFT = 24
+PING_COUNT_MASK = 0xFFFFFF
+
+
+def ping_name(start_count, ping_count):
+    return ((start_count & 0x7F) << START_COUNT_SHIFT) | (ping_count & PING_COUNT_MASK)
 
 
 def command(opcode, session, sequence, address, words=(), count=None):
@@ -97,9 +107,10 @@ def read_reply(payload, words, status=0):
     return write_reply(payload, status) + b"".join(struct.pack(">I", w & 0xFFFFFFFF) for w in words)
 
 
-def readback(session, sequence, region, ping_count, offset, count):
+def readback(session, sequence, region, ping, offset, count):
+    """`ping` names the held ping as the hold register does (ping_name)."""
     header = struct.pack(">HBBIIHH", 0x4343, 1, OPCODE_READBACK, session, sequence, region, count)
-    return header + struct.pack(">II", ping_count & 0xFFFFFFFF, offset & 0xFFFFFFFF)
+    return header + struct.pack(">II", ping & 0xFFFFFFFF, offset & 0xFFFFFFFF)
 
 
 def readback_reply(payload, words, status=0):

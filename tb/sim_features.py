@@ -35,6 +35,12 @@ def image_defines():
         defines.append("TB_REGISTER_BUS")
     if re.search(r"\breg\s+cold\b", clocks) and instance(top, "clock_reset") == "clocks":
         defines.append("TB_COLD_START=dut.clocks.cold")
+    if re.search(r"\breg\s+core_has_run\b", clocks) and instance(top, "clock_reset") == "clocks":
+        defines.append("TB_CORE_HAS_RUN=dut.clocks.core_has_run")
+    if re.search(r"\breg\s+\[5:0\]\s+start_count_value\b", clocks) and instance(top, "clock_reset") == "clocks":
+        defines.append("TB_START_COUNT=dut.clocks.start_count_value")
+    if re.search(r"\bwire\s+update_running\b", top):
+        defines.append("TB_UPDATE_RUNNING=dut.update_running")
     if pathlib.Path("tb/models/spi_flash_model.v").is_file():
         defines.append("TB_SPI_FLASH")
     return defines

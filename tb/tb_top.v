@@ -302,6 +302,17 @@ module tb_top;
         image_kind = update_running;
         force `TB_FLASH_AGENT.update_image = image_kind;
 `endif
+`ifdef TB_UPDATE_RUNNING
+        force `TB_UPDATE_RUNNING = image_kind;
+`endif
+        // Configuration sets every flip-flop to its initial value, and the
+        // core is held in reset by the lost lock until the board powers up.
+`ifdef TB_CORE_HAS_RUN
+        `TB_CORE_HAS_RUN = 1'b0;
+`endif
+`ifdef TB_START_COUNT
+        `TB_START_COUNT = 6'd0;
+`endif
         flash_power_fail = 1'b0;
         board_power = 1'b1;
         phy.last_ip_id = -1;

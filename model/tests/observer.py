@@ -50,7 +50,11 @@ def observe(folder, stretch=0, drop_pps=(), lose_optional=False, edit=None):
     polls = 0
     for command in plan.commands:
         time = round(command.time_us * 120) + 240
-        if command.kind == "reply" and command.reply is not None:
+        if command.dropped is not None:
+            timed.append((time, 2, f"dropped {command.dropped.hex()}"))
+        if command.kind == "dropped":
+            timed.append((time, 2, f"dropped {command.reply.hex()}"))
+        elif command.kind == "reply" and command.reply is not None:
             if lose_optional and command.optional:
                 continue
             timed.append((time, 2, f"reply {resolve(command.reply, resolution).hex()}"))

@@ -175,3 +175,34 @@ def test_icmp_reply_and_poll_fail(folders):
 def test_unexpected_line_fails(folders):
     failing(folders, "two_ping_basic", lambda kind, line: line + " 1" if kind == "boot" else line,
             "cannot parse")
+
+
+def status_edit(address, old, new):
+    """Turns status `old` into `new` in the replies to commands on one register."""
+    def edit(kind, line):
+        payload = line.split()[1]
+        if kind == "reply" and payload[24:28] == f"{address:04x}" and payload[32:34] == f"{old:02x}":
+            return f"reply {payload[:32]}{new:02x}{payload[34:]}"
+        return line
+    return edit
+
+
+def test_hold_retry_that_takes_the_new_ping_fails(folders):
+    failing(folders, "hold_retry_after_core_reset", status_edit(0x0005, 8, 0),
+            "retry of the hold after the core reset): FAIL")
+
+
+def test_missing_lost_reply_fails(folders):
+    failing(folders, "hold_retry_after_core_reset",
+            lambda kind, line: None if kind == "dropped" else line,
+            "lost reply (hold of ping 1 whose reply is lost)")
+
+
+def test_retried_reboot_that_runs_again_fails(folders):
+    failing(folders, "reboot_retry_reaches_update", status_edit(0x0031, 8, 0),
+            "reboot into the update image whose reply is lost): FAIL")
+
+
+def test_readback_of_an_earlier_start_fails(folders):
+    failing(folders, "hold_across_core_reset", status_edit(0x0002, 8, 4),
+            "readback of the released ping with its own start count): FAIL")

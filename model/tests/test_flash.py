@@ -116,7 +116,7 @@ def command(agent, value, address=0):
     (0xFBFF00, flash.PROGRAM_PAGE, 0), (0xFC0000, flash.ERASE_SECTOR, 5),
     (0xFD0000, flash.PROGRAM_PAGE, 5), (0xFE0000, flash.ERASE_SECTOR, 5),
     (0xFF0000, flash.PROGRAM_PAGE, 5), (0x400010, flash.PROGRAM_PAGE, 2),
-    (0x400100, flash.ERASE_SECTOR, 2), (0x400010, flash.READ_PAGE, 2), (0, 0, 2), (0, 9, 2)])
+    (0x400100, flash.ERASE_SECTOR, 2), (0x400010, flash.READ_PAGE, 2), (0, 0, 2), (0, 10, 2)])
 def test_protection_and_alignment(address, value, status):
     assert command(flash.Agent(flash.Flash()), value, address) == status
 
@@ -130,13 +130,14 @@ def test_program_clears_bits_and_wraps_in_the_page():
 
 
 @pytest.mark.parametrize("update, state, statuses", [
-    (False, flash.EMPTY, {5: 0, 6: 0, 7: 6, 8: 6}),
-    (False, flash.TRIED, {7: 6, 8: 6}),
-    (False, flash.ARMED, {7: 6, 8: 0}),
-    (False, flash.CONFIRMED, {7: 6, 8: 0}),
-    (True, flash.TRIED, {5: 6, 6: 0, 7: 0, 8: 0}),
-    (True, flash.CONFIRMED, {5: 6, 6: 0, 7: 6, 8: 0}),
-    (True, flash.EMPTY, {7: 6, 8: 0})])
+    (False, flash.EMPTY, {5: 0, 6: 0, 7: 6, 8: 6, 9: 8, 10: 2}),
+    (False, flash.TRIED, {7: 6, 8: 6, 9: 8}),
+    (False, flash.ARMED, {7: 6, 8: 0, 9: 8}),
+    (False, flash.CONFIRMED, {7: 6, 8: 0, 9: 8}),
+    (True, flash.TRIED, {5: 6, 6: 0, 7: 0, 8: 8, 9: 0}),
+    (True, flash.CONFIRMED, {5: 6, 6: 0, 7: 6, 8: 8, 9: 6, 10: 2}),
+    (True, flash.ARMED, {8: 8, 9: 6}),
+    (True, flash.EMPTY, {7: 6, 8: 8, 9: 0})])
 def test_boot_record_commands(update, state, statuses):
     for value, status in statuses.items():
         image = flash.Flash()
@@ -173,8 +174,29 @@ def test_empty_from_the_update_image_lets_the_golden_image_stay():
 def test_reboot_from_armed_writes_tried_first():
     image = flash.Flash()
     flash.Agent(image).write_boot_record(flash.ARMED)
-    assert flash.Agent(image).command(flash.REBOOT, 0, b"", {}) == (0, "reboot")
+    assert flash.Agent(image).command(flash.REBOOT_UPDATE, 0, b"", {}) == (0, "reboot")
     assert image.boot_state() == flash.TRIED
+
+
+@pytest.mark.parametrize("update, value", [(False, flash.REBOOT_GOLDEN), (True, flash.REBOOT_UPDATE)])
+@pytest.mark.parametrize("state", [flash.EMPTY, flash.ARMED, flash.TRIED, flash.CONFIRMED])
+def test_reboot_into_the_running_image_is_refused(update, value, state):
+    image = flash.Flash()
+    flash.Agent(image).write_boot_record(state)
+    before = bytes(image.data[flash.BOOT_RECORD_COPIES[0]:flash.BOOT_RECORD_COPIES[1] + 16])
+    agent = flash.Agent(image, update_image=update)
+    assert agent.command(value, 0, b"", {}) == (flash.STATUS_EARLIER_START, None)
+    assert bytes(image.data[flash.BOOT_RECORD_COPIES[0]:flash.BOOT_RECORD_COPIES[1] + 16]) == before
+
+
+def test_reboot_into_the_golden_image_leaves_the_record():
+    image = flash.Flash()
+    flash.Agent(image).write_boot_record(flash.TRIED)
+    erases = len(image.erased)
+    assert flash.Agent(image, update_image=True).command(flash.REBOOT_GOLDEN, 0, b"", {}) == \
+        (0, "reboot")
+    assert image.boot_state() == flash.TRIED and len(image.erased) == erases
+    assert not flash.Agent(image).cold_start_reboots()
 
 
 @pytest.mark.parametrize("state, reboots, after", [

@@ -125,7 +125,9 @@ def test_core_reset_releases_and_empties():
     device = device_with_pings(2, held=1)
     device.core_reset(5000)
     assert device.held is None and device.slots == {} and len(device.runs) == 2
-    assert device.readback(2, 8, 1, 0)[0] == host.STATUS_NOT_AVAILABLE
+    assert device.readback(2, 8, 1, 0)[0] == host.STATUS_EARLIER_START
+    assert device.readback(3, 0, 1, 0)[0] == host.STATUS_EARLIER_START
+    assert device.readback(2, 8, host.ping_name(1, 1), 0)[0] == host.STATUS_NOT_AVAILABLE
     entry = device.start_ping(6000, True)
     assert (entry.count, entry.bank, entry.slot) == (0, 0, 0)
 

@@ -64,7 +64,9 @@ def test_register_rules():
     device.power_up(0)
     assert device.write(host.PHY_MANAGEMENT - 1, [1, 2]) == (host.STATUS_COUNT, None)
     assert device.registers[host.REPORT_PORT] == 5001
-    assert device.write(0x0007, [1]) == (host.STATUS_ADDRESS, None)
+    assert device.write(0x0008, [1]) == (host.STATUS_ADDRESS, None)
+    assert device.read(0x0007, 1) == (0, [0])
+    assert device.write(0x0007, [1]) == (0, None) and device.read(0x0007, 1) == (0, [1])
     assert device.read(0x0030, 3)[0] == host.STATUS_ADDRESS       # 0x0031 is write-only
     assert device.read(0x0010, 10) == (0, [100000, 16, 0, 4, 24000, 0, 120000000, 120000, 0, 0])
     assert device.read(host.HOLD, 1) == (0, [0])
