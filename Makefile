@@ -85,10 +85,12 @@ pnr-seeds: $(BUILD)/synth/cvl_top.json $(STAMPS)/lpf
 
 # every unit testbench, each reported even when another fails
 UNIT_TESTS := bank_controller:unit-bank-controller bank_controller:unit-readback-engine \
-              block_quantizer:unit-block-quantizer clock_reset:unit-clock-reset \
+              block_quantizer:unit-block-quantizer block_quantizer:unit-trim-store \
+              clock_reset:unit-clock-reset \
               flash_agent:unit-flash-agent flash_agent:unit-flash-model host_port:unit-host-port \
               lag_binning:unit-lag-binning link_receiver:unit-link-receiver mac_array:unit_mac_array \
-              ping_sequencer:unit-ping-sequencer velocity_solver:unit-velocity-solver
+              ping_sequencer:unit-ping-sequencer ping_sequencer:unit-ping-sequencer-depth \
+              velocity_solver:unit-velocity-solver
 
 unit-tests:
 	mkdir -p $(BUILD)

@@ -14,7 +14,8 @@ new I/O clocking, worked through the documents alone. Findings 42 to 51 came
 from a third review, which recomputed every external interface budget from
 the I/O timing description, the timing database it cites, the RTL's delay and
 PLL settings and the testbench's check figures. Finding 52 was found while
-those budgets were rederived. Every fix is in the architecture or the
+those budgets were rederived. Finding 53 was found while the ping register
+hold was specified. Every fix is in the architecture or the
 specification, and the fix column says where the RTL has still to follow.
 
 Top-level cases are ``tests/cases/<name>.json``, run by the top-level
@@ -294,9 +295,12 @@ verification description.
      - The 128 trims take two commands, and a ping that starts between them
        takes half old and half new trims without a flag.
      - medium
-     - None in the image. The outcome table states it, and a host that must
-       not mix clears the run bit while it writes.
-     - interface outcome table
+     - The ping register hold (register 0x0007): while it is set, a start
+       keeps the values of the ping before, and the first start after it is
+       cleared takes every value written. A host that never sets it gets each
+       value at the next start, as the outcome table states.
+     - ``trim_update_hold``, ``ping_registers_hold``,
+       ``trim_update_without_hold``, ``unit-block-quantizer``
    * - 31
      - Flag 15 ignores flag 14, so a host that tests one bit uses velocities
        made with reset trims when no copy loaded.
@@ -339,9 +343,13 @@ verification description.
        restart and runs again in the other image or on a new ping of the same
        count.
      - low
-     - Open, in the known-issue list: the fix splits the reboot by target
-       image and adds a reset count to the hold.
-     - known issues
+     - A start count (the running image and the core resets since
+       configuration) in the hold and the readback, and a reboot command per
+       target image. A retry that reaches a later start draws status 8 and
+       runs nowhere.
+     - ``hold_retry_after_core_reset``, ``reboot_retry_reaches_update``,
+       ``hold_across_core_reset``, ``flash_reboot_retry``, host protocol
+       model planted fault 6
    * - 37
      - The hold register reads back bit 31 set, and a readback that names
        that value draws status 4.
@@ -467,3 +475,14 @@ verification description.
        network is inside the loop. The clock check compares every PLL's
        feedback net with the clock plan.
      - ``make clock-check``, ``make pnr``
+   * - 53
+     - Two pings start about 600 core cycles apart. The trim store is still
+       copying the new active bank into the pending one, so the second start
+       defers its swap, and trims written between the starts apply to the
+       ping already running. The sequencer's minimum period keeps starts
+       further apart, so only a change of the sequencer could meet it.
+     - low
+     - Each element has its own active bank bit. A start flips the bit of
+       every element written since the last swap in one cycle, so nothing is
+       copied and a start never waits.
+     - ``unit-block-quantizer``

@@ -329,8 +329,9 @@ A change of ping registers that takes more than one command (the 128 trims
 take two) is made atomic with the ping register hold. The host sets it,
 writes the new values, and clears it, and the ping that starts in between
 runs with the old values in full, the first ping after the clear with the new
-values in full. A host that never sets it gets every value at the next ping
-start, as before, so a ping that starts between two of its commands can take
+values in full. Before the first start after a core reset, the values of the
+ping before are the reset values. A host that never sets it gets every value
+at the next ping start, as before, so a ping that starts between two of its commands can take
 some old and some new values.
 
 Reading an address that is not listed returns 0 with status 1 (bad address),

@@ -30,6 +30,10 @@ more for commands that touch pings and flash.
      - meant for an earlier start: a reboot into the image that is running,
        or a hold or readback whose start count is not the present one
 
+A hold or readback whose start count is not the present one draws status 8
+before any other check. A flash command outside 1 to 9 draws status 2 first,
+then status 4 while the agent is busy, and only then 6 or 8.
+
 Registers
 ~~~~~~~~~
 
