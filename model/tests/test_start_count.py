@@ -82,8 +82,8 @@ def test_retried_hold_after_a_core_reset_takes_no_new_ping():
 
 
 @pytest.mark.parametrize("region, count, start, ping, status", [
-    (2, 8, 0, 1, 0), (2, 8, 1, 1, 8), (2, 8, 64, 1, 8), (2, 8, 0, 0, 4), (3, 1, 1, 1, 2),
-    (0, 257, 1, 1, 2), (2, 9, 0, 1, 2), (2, 9, 1, 1, 8)])
+    (2, 8, 0, 1, 0), (2, 8, 1, 1, 8), (2, 8, 64, 1, 8), (2, 8, 0, 0, 4), (3, 1, 1, 1, 8),
+    (0, 257, 1, 1, 8), (3, 1, 0, 1, 2), (0, 257, 0, 1, 2), (2, 9, 0, 1, 2), (2, 9, 1, 1, 8)])
 def test_readback_names_the_start_count(region, count, start, ping, status):
     device = device_with_pings(2)
     assert device.hold(host.ping_name(0, 1)) == 0
