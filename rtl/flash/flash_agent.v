@@ -613,8 +613,10 @@ module flash_agent #(
     always @(posedge core_clock or posedge core_reset)
         if (core_reset)
             reboot_count <= 12'd0;
-        else if (accept && (command[3:0] == 4'd8 || command[3:0] == 4'd9))
-            reboot_count <= REBOOT_DELAY[11:0] - 12'd1;
+        // loaded a cycle after the answer, from the registered command, to
+        // keep the 32-bit status decode off the counter's enable
+        else if (command_start && (command_code == 4'd8 || command_code == 4'd9))
+            reboot_count <= REBOOT_DELAY[11:0] - 12'd2;
         else if (reboot_count != 12'd0)
             reboot_count <= reboot_count - 12'd1;
 

@@ -544,6 +544,17 @@ module packet_engine (
     assign transmit_data  = out_data;
     assign report_ready   = state == DONE && build_kind == BUILD_REPORT;
 
+    // The solver sits across the die, so its request is registered before it
+    // fans out to the frame registers. The copy clears in the cycle the
+    // report is taken, so it never asks for the same report twice.
+    reg report_waiting;
+
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            report_waiting <= 1'b0;
+        else
+            report_waiting <= report_valid && !report_ready;
+
     reg [31:0] header_word;
     reg [31:0] report_word;
     reg [31:0] readback_header;
@@ -665,7 +676,7 @@ module packet_engine (
                     read_index        <= 8'd0;
                     header_sum        <= 20'd0;
                     frame_length      <= half_length[parse_half];
-                    if (report_valid) begin
+                    if (report_waiting) begin
                         build_kind             <= BUILD_REPORT;
                         frame_destination_mac  <= report_mac;
                         frame_destination_ip   <= report_ip;

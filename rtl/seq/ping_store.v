@@ -38,6 +38,27 @@ module ping_store (
     wire [3:0] slot_words [0:3];
     wire [3:0] readback_words [0:3];
 
+    // Writes are registered first, because the write strobe comes from the
+    // MAC array's x handshake and each memory's address is shared with the
+    // readback. A slot being written is neither a partner nor held, so the
+    // cycle of delay is never seen by a read.
+    reg        store_write;
+    reg [1:0]  store_slot;
+    reg [13:0] store_address;
+    reg [3:0]  store_value;
+
+    always @(posedge core_clock) begin
+        store_slot    <= exponent_slot;
+        store_address <= {exponent_cell, exponent_element};
+        store_value   <= exponent_value;
+    end
+
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            store_write <= 1'b0;
+        else
+            store_write <= exponent_write;
+
     genvar slot, bit_index;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : exponent_slot_memory
@@ -46,13 +67,13 @@ module ping_store (
                 reg word;
                 reg readback_word;
 
-                wire        writing       = exponent_write && exponent_slot == slot;
-                wire [13:0] write_address = writing ? {exponent_cell, exponent_element} :
+                wire        writing       = store_write && store_slot == slot;
+                wire [13:0] write_address = writing ? store_address :
                                                       {exponent_readback_cell, exponent_readback_element};
 
                 always @(posedge core_clock) begin
                     if (writing)
-                        exponents[write_address] <= exponent_value[bit_index];
+                        exponents[write_address] <= store_value[bit_index];
                     if (exponent_readback_slot != slot)
                         readback_word <= 1'b0;
                     else
@@ -95,8 +116,7 @@ module ping_store (
         energy_read_value <= energy_word;
     end
 
-    // Nothing here is reset. Only the cells of a complete slot are read, and
-    // its ping has written every one of them.
-    wire unused_reset = core_reset;
+    // Nothing else here is reset. Only the cells of a complete slot are
+    // read, and its ping has written every one of them.
 endmodule
 `default_nettype wire
