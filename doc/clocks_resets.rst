@@ -248,6 +248,12 @@ configured, so that it applies the boot rule once, and the start count of the
 hold counts the core resets after configuration. A core reset leaves all three
 alone, apart from the start count's step as the reset ends.
 
+The PHY reset counter, which holds ``phy_reset_n`` low for 131,072 core
+cycles (1.09 ms) after configuration, takes the core lock reset alone. A
+requested core reset therefore leaves the PHY out of reset, with its link and
+the settings written through the PHY management register, and only
+configuration or a loss of the core PLL's lock resets the PHY.
+
 A reset of one side of a crossing resets both sides of it. Each FIFO and
 toggle handshake takes the OR of its two resets into a reset synchronizer on
 each side, so both pointers clear together and neither side reports ready

@@ -296,4 +296,8 @@ The other domains keep running. Their crossings into the core are drained
 through the reset handshake and their ports report not ready until the core
 is out of reset. The link receiver ends the ping in progress and waits for
 sample 0 of a new ping, the bank controllers close both streams, and a frame
-that the transmit MAC has started goes out whole.
+that the transmit MAC has started goes out whole. The PHY stays out of reset
+(``phy_reset_n`` high), so its link and the settings written through the PHY
+management register are kept, and the PHY status register shows it out of
+reset throughout. Only configuration and a loss of the core PLL's lock reset
+the PHY.

@@ -672,6 +672,10 @@ Cases
    * - ``phy_management``
      - MDIO writes and reads, the interrupt pin
      - PHY data and status registers, status 2 on a two-word write
+   * - ``phy_across_core_reset``
+     - a PHY register written, then a core reset requested
+     - PHY status out of reset and the written value kept after the reset,
+       ``phy_reset_n`` never falls
    * - ``flash_golden_protected``
      - program and erase on every protected region, bad values, a busy agent
      - statuses 2, 4, 5 and 6, the flash unchanged

@@ -397,6 +397,16 @@ module tb_top;
         resets_before = domain_resets;
     end
 
+    // The PHY is reset only by configuration and a loss of the core PLL's
+    // lock, which here come with a power cycle or a reconfiguration.
+    reg phy_was_released = 1'b0;
+
+    always @(phy_reset_n)
+        if (phy_reset_n === 1'b1 && core_started)
+            phy_was_released = 1'b1;
+        else if (phy_was_released && !power_window)
+            fail("phy_reset_n fell outside a power cycle or a reconfiguration");
+
     // Pings, ping starts and readbacks inside the image
     localparam integer MAX_STARTS = 4096;
     integer ping_starts = 0;

@@ -212,11 +212,13 @@ module clock_reset (
     // PHY reset, held for 1.09 ms after the core comes up. The PHY has had
     // power for the whole configuration time by then, so only its reset
     // pulse width applies, which this covers with margin (assumed board figure).
+    // The counter takes the lock reset alone, so a requested core reset
+    // leaves the PHY, its link and its settings alone.
     reg [16:0] phy_reset_count;
     reg        phy_released;
 
-    always @(posedge core_clock or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clock or posedge core_lock_reset)
+        if (core_lock_reset) begin
             phy_reset_count <= 17'd0;
             phy_released    <= 1'b0;
         end else if (!phy_released) begin

@@ -77,6 +77,13 @@ module clock_reset_tb;
         if (watch_others && (link_reset || tx_reset || rx_reset || sram_reset || core_lock_reset))
             fail("another domain's reset rose during a requested core reset");
 
+    // The PHY stays out of reset through every requested core reset.
+    reg watch_phy = 1'b0;
+
+    always @(posedge core_clock)
+        if (watch_phy && phy_reset_n !== 1'b1)
+            fail("phy_reset_n fell during or after a requested core reset");
+
     // The start count may change only as a core reset ends, which shows in
     // the second cycle after the release.
     reg [5:0] count_seen;
@@ -108,6 +115,13 @@ module clock_reset_tb;
             fail("cold_start is not 1 after configuration");
         expect_count(0, "configuration");
         settled = 1'b1;
+
+        // PHY reset released 131,072 cycles after the core reset of configuration
+        wait (phy_reset_n === 1'b1);
+        $display("phy_reset_n rose %0d cycles after the core reset", cycle - fall_cycle);
+        if (cycle - fall_cycle < 131072)
+            fail($sformatf("phy_reset_n rose %0d cycles after the core reset", cycle - fall_cycle));
+        watch_phy = 1'b1;
         rise_cycle = -1;
         fall_cycle = -1;
 
@@ -163,13 +177,16 @@ module clock_reset_tb;
             fail("a link request reset the core");
         wait (link_reset === 1'b0);
 
-        // loss of lock resets every domain and leaves cold_start clear
+        // loss of lock resets every domain and the PHY, and leaves cold_start clear
         repeat (10) @(posedge core_clock);
+        watch_phy = 1'b0;
         oscillator_running = 1'b0;
         #2_000_000;
         if (core_reset !== 1'b1 || core_lock_reset !== 1'b1 || link_reset !== 1'b1 ||
             tx_reset !== 1'b1 || rx_reset !== 1'b1 || sram_reset !== 1'b1)
             fail("a lost core lock did not reset every domain");
+        if (phy_reset_n !== 1'b0)
+            fail("a lost core lock did not reset the PHY");
         oscillator_running = 1'b1;
         wait (core_reset === 1'b0 && link_reset === 1'b0);
         repeat (20) @(posedge core_clock);
@@ -194,7 +211,7 @@ module clock_reset_tb;
     end
 
     initial begin
-        #2_000_000_000;
+        #10_000_000_000;
         $display("FAIL: time-out");
         $finish;
     end

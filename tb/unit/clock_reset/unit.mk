@@ -34,13 +34,15 @@ unit-clock-reset-lint:
 # Each fault must make the test fail: the request delay one cycle short, the
 # request counter cleared by the reset it makes, a cold start flag that a
 # requested reset does not clear, a start count that counts the reset of
-# configuration, and one that wraps at 32.
+# configuration, one that wraps at 32, and a PHY reset counter that a
+# requested core reset clears.
 CLOCK_UNIT_MUTANTS := \
     "s/CORE_RESET_DELAY = 12'd2400/CORE_RESET_DELAY = 12'd2399/" \
     "s/posedge core_clock or posedge core_lock_reset)/posedge core_clock or posedge core_reset)/" \
     "s/if (core_reset \&\& core_has_run)/if (core_lock_reset \&\& core_has_run)/" \
     "s/if (reset_seen \&\& !core_reset \&\& core_has_run)/if (reset_seen \&\& !core_reset)/" \
-    "s/start_count_value + 6'd1/{1'b0, start_count_value[4:0] + 5'd1}/"
+    "s/start_count_value + 6'd1/{1'b0, start_count_value[4:0] + 5'd1}/" \
+    "/PHY reset, held/,/assign phy_reset_n/s/core_lock_reset/core_reset/g"
 
 unit-clock-reset-mutants:
 	@set -e; index=0; \

@@ -80,9 +80,9 @@ A transmit reset may cut a frame on the line. After `phy_allow_cut N` the PHY mo
 
 The board oscillator stops for a power cycle or a reconfiguration. Every PLL of the image then loses its reference and its lock, so every domain is reset, while the SRAM and flash models keep their contents. When the oscillator runs again, the testbench writes a `boot` line, forces the flash agent's `update_image` to the image that came up and, once the core reset has ended, sets the configuration flag of `clock_reset` again, as a reconfiguration would. A `power_cycle` also cuts the flash model's operation in progress and always comes up in the golden image. A fall of `programn_drive` that is still low one core edge later, while the core is out of reset, is a reconfiguration into the other image (golden to update, update to golden), dark for 50 µs. After a reboot command the fall must come after the reply has left and within 100 µs of it. The ECP5 configuration engine, the bitstream's boot address and the flash reads of configuration are not modelled.
 
-Every assertion of a domain reset net of `cvl_top` after the first core reset ends is written as a `reset` line at its release, apart from those of a power cycle or a reconfiguration. A run starts at each boot and at each release of a later core reset, the ping count starts again at 0 there, and the report latency check matches each report with its trigger through the trigger count at the start of its run. The IPv4 identification check also starts again at 0 at every boot and core reset.
+Every assertion of a domain reset net of `cvl_top` after the first core reset ends is written as a `reset` line at its release, apart from those of a power cycle or a reconfiguration. A fall of `phy_reset_n` after its first release is an error outside a power cycle or a reconfiguration, since only configuration and a loss of the core PLL's lock may reset the PHY. A run starts at each boot and at each release of a later core reset, the ping count starts again at 0 there, and the report latency check matches each report with its trigger through the trigger count at the start of its run. The IPv4 identification check also starts again at 0 at every boot and core reset.
 
-The accesses in the first cycle after a reset are placed by watching the reset nets. A host frame of `send_at_reset_end` starts in the PHY model's next receive clock cycle after the release. The frame marker of `first_link_frame` starts at lane 0's next symbol boundary, because moving the symbol grid would break the comma alignment, so it may come up to five link clock cycles after the release. `first_access_sram` watches `bank_ready` and `ping_start`, and `hold_at_start` and `register_at_reset_end` drive the hold sub-bus and the register bus of `cvl_top` directly in the chosen cycle. After a core reset the image holds the PHY in reset for 1.09 ms, so a host frame can't reach the register file in the first cycle, which is why the register access is driven inside the image.
+The accesses in the first cycle after a reset are placed by watching the reset nets. A host frame of `send_at_reset_end` starts in the PHY model's next receive clock cycle after the release. The frame marker of `first_link_frame` starts at lane 0's next symbol boundary, because moving the symbol grid would break the comma alignment, so it may come up to five link clock cycles after the release. `first_access_sram` watches `bank_ready` and `ping_start`, and `hold_at_start` and `register_at_reset_end` drive the hold sub-bus and the register bus of `cvl_top` directly in the chosen cycle. A host frame passes the receive FIFO and the command parser before it reaches the register file, so it can't make an access in the first cycle after a core reset, which is why the register access is driven inside the image.
 
 At the end of every run the testbench fails if the image read an SRAM word that it never wrote. The image replays only slots that it wrote in full, so such a read means that it correlated against stale memory. `sram_fill 1` gives every power-up word good parity, so that such a replay would not show up as a parity flag either.
 
