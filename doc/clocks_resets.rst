@@ -257,7 +257,10 @@ configuration or a loss of the core PLL's lock resets the PHY.
 A reset of one side of a crossing resets both sides of it. Each FIFO and
 toggle handshake takes the OR of its two resets into a reset synchronizer on
 each side, so both pointers clear together and neither side reports ready
-while the other is in reset. The receiving unit sees its peer's reset as a
+while the other is in reset. A pulse in flight when either side of a
+``pulse_crossing`` is reset arrives once or is lost, and ``source_busy`` is
+high from the moment either reset is asserted until the source side has left
+its reset. The receiving unit sees its peer's reset as a
 ready signal that falls, and the sequencer drops and flags the ping in flight.
 
 Crossings

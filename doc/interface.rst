@@ -79,7 +79,8 @@ Top-level ports
    * - ``status_led[1:0]``
      - out
      - LVCMOS25
-     - link up and pinging
+     - bit 0 high while the front-end link is ready (status bit 0), bit 1
+       high while pinging (status bit 2)
    * - ``flash_select_n``, ``flash_mosi``, ``flash_miso``, ``flash_write_protect_n``, ``flash_hold_n``
      - out, out, in, out, out
      - LVCMOS33
@@ -486,7 +487,7 @@ report address and port.
    * - 45
      - window length
    * - 46 to 47
-     - front-end ping number of this ping
+     - front-end ping number of this ping, 0 when the ping took no sample 0
 
 .. list-table:: Report flags
    :header-rows: 1
@@ -512,7 +513,8 @@ report address and port.
    * - 8
      - PPS slip, sticky until cleared
    * - 9
-     - a domain reset dropped this ping
+     - a domain reset requested through the domain reset register dropped
+       this ping
    * - 10
      - parity error in the partner's samples
    * - 13:11
@@ -525,7 +527,9 @@ report address and port.
 
 When bit 15 is clear, the velocities, coefficient, lag indices,
 interpolations and phase are 0. A drop after the window closes does not set
-bits 0 and 13:11, as the specification's report validity section says.
+bits 0 and 13:11, as the specification's report validity section says. A
+link stopped by its clock monitor drops the ping with flag 0 and cause 6,
+without flag 9.
 
 Frames
 ------

@@ -449,8 +449,9 @@ afresh. The sequencer never resumes a stream that a reset cut.
        ``replay_valid``, one ``peer_reset`` pulse
      - dropped with flag 9, and its slot stays incomplete even if every word
        had been written
-     - complete slots and the hold stay valid, and the next ping has no
-       partner
+     - the slot written last loses its complete bit unless it is held, so
+       the next ping has no partner unless that ping is held. Other complete
+       slots and the hold stay valid
    * - Ethernet transmit
      - the transmit FIFO takes nothing
      - correlated as usual

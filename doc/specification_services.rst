@@ -237,8 +237,8 @@ runs. A reboot answers first and then drives ``programn_drive`` low 2,400
 core cycles (20 µs) later, once the reply has left, and keeps it low. In the
 golden image with the record at armed, the reboot first writes tried as at
 power-up (an erase and a program, up to a few seconds with a real flash), and
-PROGRAMN falls 2,400 cycles after that write, or the image stays if the write
-fails. The update image reboots
+PROGRAMN falls once that write has ended and 2,400 cycles have passed since
+the answer, or the image stays if the write fails. The update image reboots
 into the golden image with command 9, which the golden image would follow by
 starting the update again under an armed or confirmed record, so command 9
 needs the record at empty or tried. Each reboot names its target, so a retry

@@ -30,7 +30,7 @@ printf 'step\tstatus\tseconds\n' > "$logs/steps.tsv"
     git rev-parse HEAD
     yosys -V
     nextpnr-ecp5 --version 2>&1 | head -1
-    ecppack --help 2>&1 | head -1
+    ecppack --version 2>&1 | head -1
     verilator --version
     iverilog -V 2>&1 | head -1
     python3 --version

@@ -467,7 +467,8 @@ because every window sample has then arrived. A window outside the record
 closes when the record is complete. A drop after the window leaves the report
 as it would be without the drop, because its window data is whole and the
 report may already be on the wire, but it still costs the next ping its
-partner. A link reset adds flag 9 only to a drop that enters the report.
+partner. A requested link reset adds flag 9 only to a drop that enters the
+report.
 
 An SRAM reset between pings drops nothing, and only clears the complete bit
 of the slot written last, as the section on hold and slot contexts describes.
