@@ -37,13 +37,17 @@ $(UPDATE_DIR)/pnr/$(SEED)/routed.json: $(UPDATE_DIR)/synth/cvl_top.json $(STAMPS
 	flow/report_pnr.py $(@D)
 
 # The golden image names the update as its next boot address, and the update
-# names address 0, so PROGRAMN always alternates between the two.
+# names address 0, so PROGRAMN always alternates between the two. nextpnr
+# writes its result even when a clock fails, so each route's report must pass
+# before it is packed.
 $(IMAGE_DIR)/golden.bit: $(BUILD)/pnr/$(SEED)/routed.json
 	mkdir -p $(@D)
+	flow/report_pnr.py $(<D) > $(@D)/golden_route.txt || { cat $(@D)/golden_route.txt; exit 1; }
 	ecppack --compress --bootaddr $(UPDATE_BASE) $(<D)/cvl_top.config $@
 
 $(IMAGE_DIR)/update.bit: $(UPDATE_DIR)/pnr/$(SEED)/routed.json
 	mkdir -p $(@D)
+	flow/report_pnr.py $(<D) > $(@D)/update_route.txt || { cat $(@D)/update_route.txt; exit 1; }
 	ecppack --compress --bootaddr 0 $(<D)/cvl_top.config $@
 
 # flash contents from address 0: golden, erased bytes up to the update, update

@@ -18,6 +18,7 @@ module flash_agent #(
     input  wire        flash_write,
     input  wire        flash_read,
     input  wire [15:0] flash_address,
+    input  wire        flash_page,
     input  wire [31:0] flash_write_data,
     output reg         flash_done,
     output reg  [3:0]  flash_status,
@@ -187,7 +188,9 @@ module flash_agent #(
     wire is_address      = flash_address == 16'h0030;
     wire is_command      = flash_address == 16'h0031;
     wire is_status       = flash_address == 16'h0032;
-    wire is_page         = flash_address[15:6] == 10'h010;
+    // The register file decodes the page buffer's range with the address,
+    // which keeps that compare off the buffer RAM's address.
+    wire is_page         = flash_page;
     reg  page_command;
     wire agent_owns_page = load_busy || page_command;
     wire host_page       = request && is_page && !agent_owns_page;

@@ -72,6 +72,7 @@ module register_file (
 
     output wire        flash_write,
     output wire        flash_read,
+    output wire        flash_page,
     output wire [15:0] flash_address,
     output wire [31:0] flash_write_data,
     input  wire        flash_done,
@@ -109,7 +110,7 @@ module register_file (
     reg [31:0] access_data;
     reg        in_low, in_ping, in_network, in_trim;
     reg        ping_listed, network_listed, listed;
-    reg        hold_target, phy_target, flash_target;
+    reg        hold_target, phy_target, flash_target, page_target;
 
     wire [15:0] next_address = load_write ? load_address : reg_address;
     wire        next_write   = load_write || (host_request ? reg_write : host_pending_write);
@@ -151,6 +152,7 @@ module register_file (
                 (next_flash_group && next_low == 4'h1);
         hold_target    <= next_low_group && (next_low == 4'h5 || (next_write && next_low == 4'h6));
         phy_target     <= next_network_group && (next_low == 4'h8 || (!next_write && next_low == 4'h9));
+        page_target    <= next_page_group;
         flash_target   <= next_page_group ||
                           (next_flash_group && (next_write ? next_low <= 4'h1 :
                                                              (next_low == 4'h0 || next_low == 4'h2)));
@@ -382,6 +384,7 @@ module register_file (
     reg [1:0]  sub_target;
     reg        sub_waiting;
     reg [15:0] sub_address;
+    reg        sub_page;
     reg [31:0] sub_data;
     wire       sub_done = sub_waiting && (sub_target == TO_HOLD  ? hold_done :
                                           sub_target == TO_PHY   ? phy_done  : flash_done);
@@ -408,6 +411,7 @@ module register_file (
     always @(posedge core_clock)
         if (access_valid && access_host) begin
             sub_address <= access_address;
+            sub_page    <= page_target;
             sub_data    <= access_data;
         end
 
@@ -501,6 +505,7 @@ module register_file (
     assign hold_address     = sub_address;
     assign phy_address      = sub_address;
     assign flash_address    = sub_address;
+    assign flash_page       = sub_page;
     assign hold_write_data  = sub_data;
     assign phy_write_data   = sub_data;
     assign flash_write_data = sub_data;

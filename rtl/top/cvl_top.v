@@ -115,6 +115,7 @@ module cvl_top #(
     wire        flash_write, flash_read, flash_done;
     wire [3:0]  flash_status;
     wire [15:0] flash_address;
+    wire        flash_page;
     wire [31:0] flash_write_data, flash_read_data;
     wire        held_valid;
     wire [23:0] held_ping;
@@ -167,6 +168,7 @@ module cvl_top #(
         .phy_write_data(phy_write_data), .phy_done(phy_done), .phy_status(phy_status),
         .phy_read_data(phy_read_data),
         .flash_write(flash_write), .flash_read(flash_read), .flash_address(flash_address),
+        .flash_page(flash_page),
         .flash_write_data(flash_write_data), .flash_done(flash_done), .flash_status(flash_status),
         .flash_read_data(flash_read_data));
 
@@ -179,6 +181,7 @@ module cvl_top #(
         .core_clock(core_clock), .core_reset(core_reset),
         .cold_start(cold_start), .update_image(update_running),
         .flash_write(flash_write), .flash_read(flash_read), .flash_address(flash_address),
+        .flash_page(flash_page),
         .flash_write_data(flash_write_data), .flash_done(flash_done), .flash_status(flash_status),
         .flash_read_data(flash_read_data),
         .load_busy(load_busy), .load_write(load_write), .load_address(load_address),

@@ -33,6 +33,7 @@ module tb_flash_agent;
         .core_clock(core_clock), .core_reset(core_reset), .cold_start(cold_start),
         .update_image(update_image),
         .flash_write(flash_write), .flash_read(flash_read), .flash_address(flash_address),
+        .flash_page(flash_address[15:6] == 10'h010),
         .flash_write_data(flash_write_data), .flash_done(flash_done), .flash_status(flash_status),
         .flash_read_data(flash_read_data),
         .load_busy(load_busy), .load_write(load_write), .load_address(load_address), .load_data(load_data),
