@@ -15,7 +15,8 @@ from a third review, which recomputed every external interface budget from
 the I/O timing description, the timing database it cites, the RTL's delay and
 PLL settings and the testbench's check figures. Finding 52 was found while
 those budgets were rederived. Finding 53 was found while the ping register
-hold was specified. Every fix is in the architecture or the
+hold was specified, and finding 54 by a probe of the requested core reset
+against the specification's core domain reset section. Every fix is in the architecture or the
 specification, and the fix column says where the RTL has still to follow.
 
 Top-level cases are ``tests/cases/<name>.json``, run by the top-level
@@ -486,3 +487,16 @@ verification description.
        every element written since the last swap in one cycle, so nothing is
        copied and a start never waits.
      - ``unit-block-quantizer``
+   * - 54
+     - The host requests a core reset through the domain reset register.
+       The PHY reset counter took the core reset, so ``phy_reset_n`` fell
+       with it and stayed low for 1,092.8 µs. The PHY would drop its link and
+       every setting written through the PHY management register, and the
+       host would lose its replies for the renegotiation time, though a
+       requested core reset leaves the other domains running.
+     - medium
+     - The PHY reset counter takes the core lock reset alone, so only
+       configuration and a loss of the core PLL's lock reset the PHY. The
+       testbench fails when ``phy_reset_n`` falls outside a power cycle or a
+       reconfiguration.
+     - ``phy_across_core_reset``, ``unit-clock-reset``

@@ -175,10 +175,10 @@ PLLs and global buffers
 
 Left alone, nextpnr's packer places the PLLs before placement, one after
 another, each at the free PLL site closest to the pin that drives it, so the
-sites depend on the netlist and not on the seed. Every route up to release
-1.0 placed them the same way on all four seeds, and the pre-place script now
-pins them to those sites, so that a change of the netlist cannot move a clock
-source. ``link_pll`` gets the lower-left site, whose dedicated input is the link clock
+sites depend on the netlist and not on the seed. Every route before run 11
+of the full-chip record placed them the same way on all four seeds, and the
+pre-place script now pins them to those sites, so that a change of the
+netlist cannot move a clock source. ``link_pll`` gets the lower-left site, whose dedicated input is the link clock
 ball. ``core_pll`` and ``tx_pll`` both take the oscillator, whose ball is the
 dedicated input of the upper-left PLL, and only one of them can have that
 site. It is ``tx_pll``, and ``core_pll`` takes the

@@ -13,7 +13,8 @@ velocity report that leaves as a UDP datagram on the gigabit Ethernet port.
 The design is described in `doc/`: the specification (formats, arithmetic,
 sequencing and the units), the interface description (pins, registers,
 command protocol, report), the pin and bank plan, the clock and reset plan,
-the verification plan and the design review table.
+the floorplan, the I/O timing budgets, the verification plan and the design
+review table.
 
 ## Test command
 
@@ -45,7 +46,10 @@ checks catch them.
 | `make -f tb/netlist/netlist.mk netlist-collisions CASE=<name>` | the case twice on the netlist, block RAM collisions read as the old and as the inverted word, states compared |
 | `make accuracy` | the 1,000-ping accuracy run of the model |
 | `make model` | both Murphi models with rumur |
+| `make unit-tests` | every unit testbench, each reported |
+| `make ooc-units` | every unit out of context on two seeds, a third above its clock |
 | `flow/ooc.sh` | one unit out of context |
+| `scripts/release_run.sh <commit> <folder>` | every target above from a fresh clone of one commit with an empty HOME, each step's status and time in `logs/steps.tsv` |
 
 `build/` is where every result goes. Stages are redone when the content of
 their inputs changes, not their dates.

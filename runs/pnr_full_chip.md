@@ -1,6 +1,6 @@
 # Full-chip place and route
 
-Each run is `make pnr` on the committed seed (`flow/seed`, 1): yosys
+Each run is `make pnr` on the committed seed (`flow/seed`, 2): yosys
 `synth_ecp5 -nowidelut` of the whole image, then nextpnr-ecp5 0.11.1 with
 `--85k --package CABGA381 --speed 8 --placer static`, the generated LPF and the
 MAC floorplan (`flow/floorplan.py`, which pins the 96 multipliers and 48
@@ -388,3 +388,104 @@ link lanes' words:
 ```
 
 `runs/placement.png` is that route.
+
+## Run 11: PLLs pinned by the pre-place script
+
+Every route so far had put the transmit PLL at `X1/Y4` (EHXPLL_UL), the link
+PLL at `X2/Y94` (EHXPLL_LL) and the core PLL at `X125/Y4` (EHXPLL_UR), so
+`flow/floorplan.py` now pins them there (commit 03d280e), and the floorplan
+document can give their sites. Seed 2 on the RTL of a0617dc routed to the
+same 131.4 MHz core figure as run 10. A pre-place script with a misspelt PLL
+name stopped the run with an error before placement, as it should.
+
+## Run 12: release run of 1790bc9, core_clock missed on three seeds
+
+The release run routed the RTL of 1790bc9 (start count, reboot split by
+target image, ping register hold, trim store without its copy) on seeds 1
+to 4. Every other clock was met, hold listed 0 violations, all 141 pads
+kept their registers and every crossing was within its bound, but
+core_clock was not met on three seeds.
+
+| Seed | core_clock MHz | Worst path |
+|---|---|---|
+| 1 | 116.5 | `mac_ping_start` through the x handshake to the ping store's exponent write address |
+| 2 (committed) | 119.9 | `report_valid` from the solver into the packet engine's frame set-up, 3.97 ns of route |
+| 3 | 121.5 | met |
+| 4 | 118.8 | the flash agent's reboot counter enable, 9 LUT levels from the 32-bit command decode |
+
+Each cause got a register stage (commit 025e5cd): the ping store registers
+its exponent writes, the packet engine registers the report request, and
+the flash agent loads its reboot counter a cycle after the answer. Out of
+context on seed 1 the three units then reached 163.1, 167.0 and 172.4 MHz.
+
+## Run 13: the three register stages and the PHY reset change, seeds 1 to 4
+
+The tree of commit 8f4c066 (run 12's RTL with the three register stages and
+the PHY reset counter on the lock reset) was synthesized once and routed on
+seeds 1 to 4 side by side with `make pnr-seeds` in 21 minutes. Every seed
+met every clock.
+
+| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clock | 120 | 125.1 | 127.4 | 128.9 | 126.7 |
+| sram_clock | 100 | 147.3 | 148.8 | 128.7 | 143.5 |
+| link_clock | 125 | 172.3 | 168.7 | 172.0 | 184.3 |
+| tx_clock | 125 | 180.9 | 173.9 | 177.7 | 173.2 |
+| rx_clock | 125 | 152.3 | 163.1 | 160.2 | 161.7 |
+
+The worst core paths are now the register file's read multiplexer on seeds
+1, 2 and 4 (access address to the trim read word, 8.0 ns at 9 levels on
+seed 1) and `ping_start` to the trim store's active bits on seed 3 (3.0 ns
+of route across the die). Hold listed 0 violations in 5 clocks on every
+seed, all 141 pads kept their registers and every crossing was within its
+bound. The image uses 30,446 LUT4 and carry halves, 21,544 flip-flops, 120
+EBR and 104 MULT18X18D.
+
+## Run 14: release run of 84052d4, the update image missed core_clock
+
+`scripts/release_run.sh` on commit 84052d4 routed the golden image on seeds
+1 to 4 with the same figures as run 13, since the netlist was the same. The
+update image (the same RTL with `UPDATE_IMAGE` set, synthesized and routed
+again on seed 2) missed core_clock:
+
+```
+ERROR: Max frequency for clock                   '$glbnet$core_clock': 119.60 MHz (FAIL at 120.00 MHz)
+```
+
+Its worst path ran from the register file's sub-bus address through the
+flash agent's page buffer decode (`flash_address[15:6] == 0x010`), the host
+or agent select and the address multiplexer into the buffer RAM's address
+pin: 7 LUT levels, 1.86 ns of logic and 6.50 ns of routing. The register file
+now decodes the page range with the address and hands the agent a registered
+`flash_page`, so the select depends on registers alone and every cycle stays
+as it was (run 15).
+
+The same run showed a fault in the flow. nextpnr writes `routed.json` even
+when a clock fails, so `make bitstream` packed the failed update route and
+passed. Each image's route report must now pass before it is packed. On the
+failed route that check stops the target:
+
+```
+make: *** [flow/bitstream.mk:50: build/bitstream/update.bit] Error 1
+```
+
+## Run 15: page decode registered, seeds 1 to 4 and the update image
+
+The tree with the registered page decode was synthesized once and routed on
+seeds 1 to 4 side by side, with the update image beside them. Every route
+met every clock.
+
+| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 | Update, seed 2 |
+|---|---|---|---|---|---|---|
+| core_clock | 120 | 120.4 | 129.3 | 128.2 | 122.1 | 123.0 |
+| sram_clock | 100 | 135.4 | 127.6 | 133.7 | 141.1 | 134.6 |
+| link_clock | 125 | 169.8 | 170.2 | 162.3 | 170.6 | 179.7 |
+| tx_clock | 125 | 183.4 | 178.4 | 174.9 | 164.4 | 173.0 |
+| rx_clock | 125 | 147.0 | 150.0 | 148.9 | 151.7 | 168.0 |
+
+Seed 1 has 0.3 % of margin. Its worst path starts at the packet engine's
+`halves_last` register, and seed 4's from `ping_start`
+across the die to the trim store's active bits, each about 6.7 ns of routing
+against 1.5 ns of logic. Hold listed 0 violations in 5 clocks on every seed,
+all 141 pads kept their registers and every crossing was within its bound.
+The image uses 30,422 LUT4 and carry halves.
