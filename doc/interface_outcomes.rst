@@ -222,7 +222,9 @@ Domain resets
      - lost, and the retry runs after the reset
    * - a core reset request
      - its reply leaves, and the reset begins 20 µs later. A retry of it
-       after the reset runs as a new command and resets the core again
+       after the reset runs as a new command and resets the core again.
+       ``phy_reset_n`` stays high, so the PHY keeps its link and the
+       settings written through the PHY management register
    * - a core reset while a ping is recorded or correlated
      - the ping's report is lost, the ping count restarts at 0 and the first
        ping after the reset has no partner

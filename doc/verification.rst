@@ -728,6 +728,9 @@ words of bank B and reported a velocity with flags 0x4058.
 ``pps_glitch_and_outage`` was seen to fail on a copy whose PPS stamper
 accepted every edge while locked: the glitch started a new second, and five of
 the six reports carried the wrong seconds count.
+``phy_across_core_reset`` was seen to fail on a copy whose PHY reset counter
+took the core reset: ``phy_reset_n`` fell with the requested core reset, and
+PHY register 0 read back its reset value 0x1140 after it.
 
 Each new rule of the checker was seen to fail on a bad observation
 (``model/tests/test_cases.py``): a late start after an SRAM reset, a start

@@ -56,43 +56,43 @@ their inputs changes, not their dates.
 
 ## Status
 
-Each figure names its run record in `runs/`. The RTL that lands is that of
-commit a0617dc, and later commits change only the testbench, documents and
-records. The place-and-route figures are from run 10, on commit bb44e27,
-whose RTL differs from it only in the link lanes' delay setting, and a
-route of seed 2 on the landing RTL gave the same configuration apart from
-those four delay words. The CI run is of commit b7384fa. The case,
-four-state, coverage, netlist, self-test and full-length figures are from
-the tree that lands. The block RAM collision figures are from commit
-f1bd9a8, earlier in this round, and were not repeated on the last I/O
-settings.
+Every figure below comes from one release run of commit 4e05753
+(`runs/release_run.md`): a fresh clone with an empty HOME, the CI command
+and then every full-size target. Later commits change only documents and
+run records. The external interface budgets and the pin count are worked
+out in the documents named, not measured by a run, and the pads they cover
+are unchanged since those budgets were made.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Every report and reply matches the bit-exact model bit for bit | met | 41 of 41 cases, no listed miss | `runs/ci_time.md`, `runs/verification.md` |
-| INT8 velocity spread at most 1.10 × double precision, per axis, 1,000 pings | met | 1.003, 1.001, 0.998 | `runs/accuracy.md` |
-| core_clock 120 MHz in the full place and route, committed seed and one other | met on all four seeds | 128.3, 131.4 (committed), 123.6 and 129.8 MHz on seeds 1 to 4 | `runs/pnr_full_chip.md`, run 10 |
-| sram_clock 100, link_clock 125, Ethernet 125 MHz | met on all four seeds | 132.4, 179.4, 171.6 and 166.8 MHz on seed 2 | `runs/pnr_full_chip.md`, run 10 |
-| Hold met on the committed seed and one other | met within each clock | 0 violations in 5 clocks on all four seeds | `runs/pnr_full_chip.md`, run 10, `runs/hold_probe.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | every part of the table within its bound on all four seeds | `runs/pnr_full_chip.md`, run 10, `runs/crossings.md` |
+| Every report and reply matches the bit-exact model bit for bit | met | 47 of 47 cases, no listed miss | `runs/release_run.md` |
+| INT8 velocity spread at most 1.10 × double precision, per axis, 1,000 pings | met | 1.003, 1.001, 0.998 | `runs/release_run.md`, `runs/accuracy.md` |
+| core_clock 120 MHz in the full place and route, committed seed and one other | met on all four seeds | 120.4, 129.3 (committed), 128.2 and 122.1 MHz on seeds 1 to 4 | `runs/release_run.md`, `runs/pnr_full_chip.md`, run 15 |
+| sram_clock 100, link_clock 125, Ethernet 125 MHz | met on all four seeds | 127.6, 170.2, 178.4 (transmit) and 150.0 (receive) MHz on seed 2 | `runs/release_run.md` |
+| Hold met on the committed seed and one other | met within each clock | 0 violations in 5 clocks on all four seeds | `runs/release_run.md`, `runs/hold_probe.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 75 of 75 crossings within their bounds on all four seeds | `runs/release_run.md`, `runs/crossings.md` |
+| Every SRAM and RGMII signal registered in its I/O cell | met | 141 of 141 pads on all four seeds | `runs/release_run.md` |
+| The update image meets every clock | met | core_clock 123.0 MHz on seed 2, every other clock met | `runs/release_run.md` |
+| Bitstreams pack | met | golden and update images, each after its route report passed, and the combined flash image | `runs/release_run.md` |
 | MAC array out of context at 160 MHz in its floorplan | met | 198.0 and 199.6 MHz | `runs/ooc_units.md` |
-| Every unit out of context a third above its clock | met | see the record | `runs/ooc_units.md` |
-| Report within 2 ms of the last bottom-window sample | met | 497 µs at most over all cases and the full-length run, 771 µs bound | `runs/verification.md`, `runs/full_length.md`, specification |
+| Every unit out of context a third above its clock | met | 16 unit and clock pairs on two seeds, the least 163.1 MHz (ping store) | `runs/ooc_units.md` |
+| Every unit testbench passes | met | 14 of 14 | `runs/release_run.md` |
+| Report within 2 ms of the last bottom-window sample | met | 497 µs at most over the 47 cases and the full-length run, 771 µs bound | `runs/release_run.md`, `runs/full_length.md`, specification |
 | External interface budgets close on their marked figures | met | SRAM 0.63 ns (write-data hold), link 0.79 ns (falling-edge setup, lanes at 0 steps), RGMII transmit 0.21 ns and 0.11 ns on the clock's high and low times, RGMII receive 0.51 ns at the shortest 3.24 ns half period | `runs/io_capture.md` |
 | Pins 175 of 205 | met | 172 balls | `doc/pins.rst` |
-| Every SRAM and RGMII signal registered in its I/O cell | met | 141 of 141 pads on all four seeds | `runs/pnr_full_chip.md`, run 10 |
-| Smoke test on the synthesized netlist | met | `two_ping_basic` bit for bit on the landing RTL, observations equal to the RTL run | `runs/netlist_smoke.md` |
-| Line coverage of the testbench at least 90 % | met | 97.6 % in all, every unit 91.9 % or more, 41 cases | `runs/verification.md` |
-| No unknown control output after reset in Icarus | met | `sim-four-state` passes with no Icarus error | `runs/verification.md` |
-| Full-length runs show the stated rates | met | four 128-cell pings at the minimum period on the landing RTL, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/full_length.md` |
-| Murphi models of the host protocol and the slot table | met, with a protocol change | 8 runs, 20 planted faults found | `runs/model_check.md`, `runs/murphi_readback.md` |
-| CI within twenty minutes | met | 6 min 39 s from a clean clone of commit b7384fa with an empty HOME, on a machine shared with other runs | `runs/ci_time.md` |
+| Smoke test on the synthesized netlist | met | `two_ping_basic` bit for bit on the synthesized netlist, observations identical to the RTL run | `runs/release_run.md`, `runs/netlist_smoke.md` |
+| Line coverage of the testbench at least 90 % | met | 97.6 % in all (4,435 of 4,543 lines), every unit folder 91.9 % or more, 47 cases | `runs/release_run.md` |
+| No unknown control output after reset in Icarus | met | `sim-four-state` passes with no Icarus error | `runs/release_run.md` |
+| Full-length runs show the stated rates | met | four 128-cell pings at the minimum period, 95 of 95 model checks, 49,195 of 61,440 cycles a cell, 7.93 M words/s a bank, 497 µs latency, readback 15.21 M words/s | `runs/release_run.md`, `runs/full_length.md` |
+| Murphi models of the host protocol and the slot table | met, with a protocol change | 8 runs pass, 21 planted faults found | `runs/release_run.md`, `runs/model_check.md` |
+| CI within twenty minutes | met | 3 min 11 s from a clean clone with an empty HOME | `runs/release_run.md` |
 
-Resources of the full image (seed 2 of run 10): 30,226 LUT4 and carry halves,
-21,402 flip-flops, 120 EBR, 104 MULT18X18D, 165 I/O and 135 I/O logic cells.
-The customer's table estimates 43,500 LUTs, 122 EBR and 116 multipliers. The
-design was neither padded nor cut to meet it, and the water-track window is
-not built yet.
+Resources of the full image (seed 2 of the release run): 30,422 LUT4 and
+carry halves, 21,546 flip-flops, 120 EBR, 104 MULT18X18D, 165 I/O and 135
+I/O logic cells. These are the base against which the field upgrade's tenth
+is counted. The customer's table estimates 43,500 LUTs, 122 EBR and 116
+multipliers. The design was neither padded nor cut to meet it, and the
+water-track window is not built yet.
 
 ## Not built yet
 
@@ -122,26 +122,32 @@ here once.
    when a path fails. It gives the global clock network no delay or skew,
    skips pad inputs, and gets related clocks wrong, which the image has none
    of (`runs/hold_probe.md`).
-4. **Ping registers across commands.** The 128 trims take two commands, and a
-   ping that starts between two commands takes some old and some new values
-   without a flag. A host that must not mix them clears the run bit first.
-5. **Minimum period.** The sequencer waits for a ping's report to leave before
+4. **Thin core_clock margin on two seeds.** Seed 1 reaches 120.4 MHz and
+   seed 4 122.1 MHz, against 129.3 MHz on the committed seed. Their worst
+   paths are about 6.7 ns of routing between units (`runs/pnr_full_chip.md`,
+   run 15), so a small change of the netlist can take one of them below
+   120 MHz, as happened to three seeds in run 12 and to the update image in
+   run 14.
+5. **core_pll's reference on general routing.** The oscillator ball is the
+   dedicated input of the upper-left PLL, which `tx_pll` takes, so
+   `core_pll`'s reference crosses the top of the die on general routing
+   (the floorplan description, section PLLs and global buffers). No budget
+   holds a figure for the jitter that adds to `core_clock` and `sram_clock`.
+6. **Start count after a power cycle.** The start count of the hold is 0
+   again after a power cycle, and its bit 6 only tells the two images apart,
+   so a hold or readback whose reply was lost and that is retried after a
+   power cycle, or after 64 core resets, can meet a new ping with the same
+   ping count and start count.
+7. **Minimum period.** The sequencer waits for a ping's report to leave before
    the next start, which adds the solve and hand-off (about 18 µs) to the
    specification's minimum period. A PHY management write or a readback ahead
    of a report can stretch a ping at a period the specification allows
    (flag 6).
-6. **Retries across an image restart.** A reboot or hold command whose reply
-   was lost and that is retried in the image that came up runs again there.
-   Splitting the reboot by target image and a reset count in the hold would
-   refuse them.
-7. **The block RAM collision run predates the last I/O settings.** It is
-   of commit f1bd9a8, before the link lanes moved from 6 steps to 0.
 8. **Flash and configuration not tried on a device.** Simulation covers the
    agent, the SPI model and the boot rule. The ECP5 configuration engine,
    the boot address in the bitstream, PROGRAMN and real flash times are not
-   checked. `make bitstream` packs both images of the landing RTL, with
-   the update image routed on its own and meeting every clock
-   (`runs/flash_agent.md`), and neither was loaded into a device.
+   checked. `make bitstream` packs both images, and neither was loaded into
+   a device.
 9. **Block scale before normalization** keeps only about 10 bits in the peak
    bin, which is most of the INT8 path's loss (ratio up to 1.014 in trials).
    The accuracy target is still met with margin.
@@ -161,22 +167,19 @@ here once.
 13. **Binning contracts are not enforced in hardware:** two pairs of one bin
     must be at least four cycles apart, and no pair may arrive within about
     470 cycles of a ping start. The MAC array's schedule keeps both.
-14. **A trim hazard.** If a ping starts within about 640 core cycles of the
-    previous start, the trim swap is deferred and trims written in between
-    apply to the current ping. The sequencer's minimum period prevents it.
-15. **Planted faults.** Four of eight drawn faults were equivalent (unused DSP
+14. **Planted faults.** Four of eight drawn faults were equivalent (unused DSP
     outputs, one-cycle reset pulses).
-16. **One seed** for every simulation.
-17. **Pin count.** 172 balls are used against the customer's 175 of 205. The
+15. **One seed** for every simulation.
+16. **Pin count.** 172 balls are used against the customer's 175 of 205. The
     pin plan's count by interface finds no port for the other three, and 175
     is kept as the ceiling.
-18. **The Murphi slot model** is cut down to five minutes a run: the runs with
+17. **The Murphi slot model** is cut down to five minutes a run: the runs with
     two resets or one-cell records have no readback, a stopped readback is
     assumed gone before the next starts, and the exponent and context regions
     are not modelled. The bank ignores a readback stop while `bank_ready` is
     low, which only a reset makes low today (`runs/murphi_readback.md`).
-19. **Block RAM collisions in the netlist run.** 83 of 120 block RAMs see
-    262 reads in the edge that writes the same word in `two_ping_basic`, all
+18. **Block RAM collisions in the netlist run.** 84 of 120 block RAMs see
+    263 reads in the edge that writes the same word in `two_ping_basic`, all
     from port B against a write on port A. `netlist-collisions` runs the case
     with the old and with the inverted word, and neither the reports nor the
     final state change. The MAC operand RAMs' idle reads reach the
@@ -194,7 +197,8 @@ here once.
 | `tb/` | the top-level testbench, its models and the unit testbenches |
 | `tests/cases/` | the top-level cases, `tests/known_misses.tsv`, `tests/planted_bugs.tsv` |
 | `formal/` | the Murphi models |
-| `doc/` | specification, interface, pins, clocks and resets, I/O timing, verification, review |
+| `doc/` | specification, interface, pins, clocks and resets, floorplan, I/O timing, verification, review |
+| `scripts/` | the release run and the planting of faults for CI |
 | `runs/` | run records and the placement picture |
 
 The tools are those on this machine's image: yosys 0.69 with synth_ecp5,

@@ -96,3 +96,9 @@ themselves carry about 2 % sampling uncertainty at 1,000 pings. The ratio is
 steadier, because both paths see the same echoes and differ by only about
 0.04 mm/s rms. This run compares the two model paths only. Whether the RTL
 matches the bit-exact path is for the top-level testbench to show.
+
+## Release run of 4e05753
+
+`make accuracy` in the release run of commit 4e05753 (`runs/release_run.md`)
+gave ratios 1.0026, 1.0014 and 0.9978 in 13 s, 3 passed and 0 failed, the
+same as the run above.

@@ -83,3 +83,18 @@ ci: finished in 399 s
 ```
 
 The run passed in 6 min 39 s.
+
+## CI of commit 4e05753
+
+The CI step of the release run of commit 4e05753 (`runs/release_run.md`),
+from a fresh clone with an empty HOME, with the machine otherwise idle:
+
+```
+291 passed in 65.06s (0:01:05)
+plant-check: 4 of 4 active rows caught in 150 s
+sim-ci: 47 passed, 0 failed
+sim-ci: 0 of the failures are listed misses, 0 listed misses passed
+ci: finished in 191 s
+```
+
+The run passed in 3 min 11 s, with 47 cases against 41 before.

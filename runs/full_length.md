@@ -75,6 +75,22 @@ a reply). No model or register check reported an error, and the link
 registers' least falling-edge margins were 794 ps and 902 ps, as in the
 cases.
 
+## Release run of 4e05753
+
+The release run of commit 4e05753 (`runs/release_run.md`) ran the target
+from a fresh clone, beside the other full-size targets:
+
+```
+Simulation: 31,209,329 core cycles in 1,260 s (24,769 cycles/s), exit status 0. Model check: 95 passed, 0 failed.
+full-length full_length: PASS
+```
+
+Every figure came out as in the run above: 49,195 core cycles in each of the
+372 timed cells against 61,440, 7.93 M words/s for each bank stream and
+8.18 M words/s of bank B reads with the readback, report latencies of 2 µs
+and 497 µs against 2,000 µs, and 20,488 readback words in 81 replies at
+15.21 M words/s.
+
 ## Not run
 
 Only one seed and one case were run at full length.

@@ -147,3 +147,21 @@ The models leave out the following.
   no durations, only the possibility of firing.
 - Liveness is checked as reachability from every state, also with no further
   reset or restart to come. That is not a bound on time.
+
+## Release run of 4e05753
+
+`make model` in the release run of commit 4e05753 (`runs/release_run.md`)
+took 721 s. Every design run passed and all 21 planted faults (6 in the
+host model, 15 in the slot model) were reported with the check named for
+each.
+
+| Run | States | Time |
+|---|---|---|
+| `host_protocol` | 1,313,858 | 29 s |
+| `host_protocol_network` | 567,330 | 45 s |
+| `host_protocol_long` | 2,190,782 | 97 s |
+| `slot_ownership_resets` | 1,367,652 | 49 s |
+| `slot_ownership_records` | 758,129 | 18 s |
+| `slot_ownership_waits` | 3,065,408 | 104 s |
+| `slot_readback` | 2,881,818 | 84 s |
+| `slot_readback_resets` | 2,610,495 | 80 s |

@@ -182,6 +182,40 @@ Its `observed.txt` is identical to that of the RTL run of the same tree in
 the coverage run (`runs/verification.md`). The collision run was not
 repeated on this tree.
 
+## Release run of 4e05753
+
+Both targets ran in the release run of commit 4e05753
+(`runs/release_run.md`), from a fresh clone on an idle machine:
+
+```
+sim-netlist: synthesis took 83 s
+sim-netlist two_ping_basic: 486689 core cycles in 311.8 s, 1561 cycles/s
+sim-netlist: 84 block RAM ports read a word in the edge that wrote it, 84 block RAMs, see sim.log
+10 passed, 0 failed
+sim-netlist two_ping_basic: PASS
+netlist-collisions: state differs at 60 of 405 samples, from [3030000000] to [3620000000]
+netlist-collisions: old      netlist state 5cb0be094b0a3d92 after 130855631 changes
+netlist-collisions: inverted netlist state 5cb0be094b0a3d92 after 130857331 changes
+netlist-collisions two_ping_basic: PASS, no colliding read changed the final state or the observations
+```
+
+The netlist run's `observed.txt` is identical to that of the RTL run in the
+same release run. The colliding reads by instance:
+
+| Instance | RAMs | Reads |
+|---|---|---|
+| `mac` | 48 | 72 |
+| `quantizer` | 18 | 34 |
+| `binning` | 8 | 8 |
+| `store` | 6 | 6 |
+| `host` | 3 | 15 |
+| `registers` | 1 | 128 |
+
+These are the memories of the table above, with one more: the trim
+store's `bank_zero` now has a colliding read too (10.4 µs), beside
+`bank_one`. Both trim banks carry `no_rw_check`, and inverting every
+collision again changed neither the final state nor the observations.
+
 ## Not checked
 
 - One case and one seed. The other cases were not run on the netlist.

@@ -115,3 +115,32 @@ the working tree at commit 28bb21f.
 
 The full place and route was not repeated, so seed 1's core_clock figure
 with this change is not known yet.
+
+## Every unit in the release run of 4e05753
+
+`make ooc-units` (`flow/ooc_units.sh`, three runs side by side) timed every
+unit on seeds 1 and 2 in the release run of commit 4e05753
+(`runs/release_run.md`), in 550 s. Every unit met its target on both seeds.
+`ping_store` runs with the heap placer, as above. The register file and the
+flash agent include the registered page decode, the packet engine its
+registered report request and the ping store its registered exponent
+writes.
+
+| Unit | Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| mac_array | core_clock | 160 MHz | 197.98 MHz | 199.60 MHz |
+| link_receive_path | link_clock | 167 MHz | 185.29 MHz | 179.79 MHz |
+| link_receive_path | core_clock | 160 MHz | 201.01 MHz | 187.30 MHz |
+| block_quantizer | core_clock | 160 MHz | 179.69 MHz | 179.40 MHz |
+| bank_streams | core_clock | 160 MHz | 174.22 MHz | 166.86 MHz |
+| bank_streams | sram_clock | 133 MHz | 150.65 MHz | 157.58 MHz |
+| readback_engine | core_clock | 160 MHz | 182.82 MHz | 185.84 MHz |
+| ping_store | core_clock | 160 MHz | 163.13 MHz | 163.13 MHz |
+| ping_sequencer | core_clock | 160 MHz | 218.91 MHz | 221.83 MHz |
+| lag_binning | core_clock | 160 MHz | 167.17 MHz | 179.89 MHz |
+| velocity_solver | core_clock | 160 MHz | 172.12 MHz | 184.40 MHz |
+| register_file | core_clock | 160 MHz | 167.14 MHz | 165.26 MHz |
+| packet_engine | core_clock | 160 MHz | 166.97 MHz | 177.81 MHz |
+| rgmii_receive | rx_clock | 167 MHz | 248.45 MHz | 283.21 MHz |
+| rgmii_transmit | tx_clock | 167 MHz | 185.60 MHz | 185.56 MHz |
+| flash_agent | core_clock | 160 MHz | 180.51 MHz | 169.32 MHz |

@@ -265,3 +265,39 @@ and 1 failed: the link self-test's centring check (`clock edge 2800 ps after
 a lane 0 change`) did not allow for the duty shift that the front-end model
 now applies in every run. With the shift added to the check's window, the
 self-test gave 37 passed, 0 failed.
+
+## Release run of 4e05753
+
+The release run of commit 4e05753 (`runs/release_run.md`) ran every case
+of `tests/cases/` twice, in CI (47 passed, 0 failed) and with line coverage
+(`sim-coverage SIM_JOBS=6`, 47 passed, 407 s):
+
+```
+sim-coverage: rtl/bin       100 of   100 lines, 100.0 %
+sim-coverage: rtl/common     68 of    68 lines, 100.0 %
+sim-coverage: rtl/flash     550 of   554 lines,  99.3 %
+sim-coverage: rtl/host      964 of   994 lines,  97.0 %
+sim-coverage: rtl/link      452 of   492 lines,  91.9 %
+sim-coverage: rtl/mac       343 of   343 lines, 100.0 %
+sim-coverage: rtl/quant     281 of   283 lines,  99.3 %
+sim-coverage: rtl/seq       627 of   648 lines,  96.8 %
+sim-coverage: rtl/solve     609 of   613 lines,  99.3 %
+sim-coverage: rtl/sram      366 of   373 lines,  98.1 %
+sim-coverage: rtl/top        75 of    75 lines, 100.0 %
+sim-coverage: 4435 of 4543 rtl lines, 97.6 %
+```
+
+The four-state run passed with no Icarus error and no unknown control
+output after 20 µs, and the testbench self-test gave 37 passed, 0 failed.
+The uncovered lines were not listed one by one.
+
+The new case `phy_across_core_reset` was run on the previous `clock_reset`
+before the PHY reset counter moved to the lock reset. It failed as it
+should, with the testbench's error and PHY register 0 read back at its
+reset value after the core reset:
+
+```
+[1158728333] tb: ERROR phy_reset_n fell outside a power cycle or a reconfiguration
+[2288554090] phy: reply 4352018272f477f9000099d7002800010000000000001140
+sim phy_across_core_reset: FAIL, simulation exit status 1 (124 is the 1800 s limit)
+```
