@@ -42,6 +42,10 @@ Ports
    * - ``flash_write``, ``flash_read``, ``flash_address[15:0]``, ``flash_write_data[31:0]``
      - in
      - register sub-bus for 0x0030 to 0x003F and 0x0400 to 0x043F
+   * - ``flash_page``
+     - in
+     - 1 when ``flash_address`` lies in the page buffer (0x0400 to 0x043F),
+       decoded and registered with the address by the register file
    * - ``flash_done``, ``flash_status[3:0]``, ``flash_read_data[31:0]``
      - out
      - answer one cycle after the request, two for a page buffer read that is served

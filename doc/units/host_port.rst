@@ -170,9 +170,11 @@ Inside the register file an access passes two register stages. The first
 takes the address and sorts it into its group (0x000x, 0x001x, 0x002x, 0x003x,
 the trims and the page buffer). The second registers the write enables as one
 bit per register, the clamped values and the first level of the read mux, and
-it sends a forwarded access out on its sub-bus. A plain register therefore
-answers three cycles after the request, and a write has taken effect when
-``reg_done`` rises. In the full route the write decode took 7.88 and 8.25 ns
+it sends a forwarded access out on its sub-bus. The flash sub-bus also
+carries ``flash_page``, the page buffer's group bit from the first stage, so
+that the flash agent's buffer select starts at a register. A plain register
+therefore answers three cycles after the request, and a write has taken
+effect when ``reg_done`` rises. In the full route the write decode took 7.88 and 8.25 ns
 and the read mux 7.7 ns of the 8.33 ns period (``runs/pnr_full_chip.md``,
 run 5), which is why both now start from registers of the register file.
 
