@@ -59,7 +59,8 @@ their inputs changes, not their dates.
 Every figure below comes from one release run of commit 4e05753
 (`runs/release_run.md`): a fresh clone with an empty HOME, the CI command
 and then every full-size target. Later commits change only documents and
-run records. The external interface budgets and the pin count are worked
+run records, and a second release run of e3dbe96 on another machine gave
+the same figures. The external interface budgets and the pin count are worked
 out in the documents named, not measured by a run, and the pads they cover
 are unchanged since those budgets were made.
 

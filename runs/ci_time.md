@@ -98,3 +98,10 @@ ci: finished in 191 s
 ```
 
 The run passed in 3 min 11 s, with 47 cases against 41 before.
+
+## CI of commit e3dbe96
+
+`.ci/run` on a fresh clone of e3dbe96 with an empty HOME, on a replaced
+machine with nothing else running, passed in 2 min 51 s with 47 of 47 cases
+and 4 of 4 planted rows caught. The CI step of that commit's release run
+took 189 s.

@@ -9,7 +9,8 @@ testbench self-test, the netlist smoke test and the block RAM collision
 run, `make accuracy` and `make model`, `make unit-tests` and
 `make ooc-units`. Each step's exit status and wall time go to
 `logs/steps.tsv`, and the run fails when any step fails. Four runs were
-made, and only the last passed every step.
+made up to 4e05753, and only the last of them passed every step. A fifth,
+of e3dbe96, repeated it on another machine.
 
 Tools: yosys 0.69+post, nextpnr-ecp5 0.11.1, ecppack 1.4-12-ge821bcb,
 Verilator 5.046, Icarus Verilog 13.0, Python 3.11.7 with NumPy 2.4.6, rumur
@@ -85,6 +86,31 @@ Seed 1 met core_clock with 0.3 % to spare and seed 4 with 1.8 %, so the
 requirement of the committed seed and one other rests on seeds 2 and 3
 (7.7 % and 6.8 %). The run was on a machine with nothing else running, so
 its wall times are shorter than those of the earlier records.
+
+## e3dbe96: the same figures on another machine
+
+Commits after 4e05753 change only documents and run records, so e3dbe96
+builds the same RTL, constraints and flow. It was run again on a machine
+that had been replaced, with the same tool versions, and every step passed
+with the same figures: the same four seeds' clocks to 0.1 MHz, 0 hold
+violations, 141 of 141 pads and 75 of 75 crossings on every seed, the
+update image at 123.0 MHz, bitstreams of the same sizes, 97.6 % coverage,
+37 of 37 self-test checks, 8 model runs and 21 planted faults, 49,195
+cycles a cell and 497 µs in the full-length run, and the same netlist state
+(5cb0be094b0a3d92) with the old and the inverted colliding word.
+
+| Step | Wall time (s) | Step | Wall time (s) |
+|---|---|---|---|
+| ci | 189 | self-test | 100 |
+| accuracy | 12 | model | 814 |
+| pnr-seeds | 370 | ooc-units | 608 |
+| update-route | 450 | full-length | 1,224 |
+| bitstream | 14 | netlist | 1,000 |
+| unit-tests | 424 | collisions | 349 |
+| coverage | 394 | four-state | 30 |
+
+rumur was not installed when the run began, and `make model` installed it
+from Debian before its first model, as it is written to.
 
 ## Not run or not checked
 
